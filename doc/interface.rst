@@ -1,0 +1,179 @@
+TEABERRY-ORX interface
+======================
+
+This document gives every port and register of ``teaberry_orx`` and the outcome wherever two requests meet
+on one address or resource. The function behind them is in *TEABERRY-ORX specification*.
+
+Ports
+-----
+
+=============  =====  ======  =======  ==============================================================
+Port           Dir    Width   Clock    Function
+=============  =====  ======  =======  ==============================================================
+clk            in     1                core clock, 1.125 GHz
+rst_n          in     1       async    core reset, active low, at least 34 clk cycles
+obs_valid      in     1       clk      observation sample valid
+obs_i, obs_q   in     16      clk      observation sample, two's complement
+ref_valid      in     1       clk      reference sample valid
+ref_i, ref_q   in     16      clk      reference sample, two's complement
+cor_valid      out    1       clk      corrected sample valid
+cor_i, cor_q   out    16      clk      corrected sample, two's complement
+pclk           in     1                APB clock, 100 MHz, asynchronous to clk
+presetn        in     1       async    APB reset, active low, at least 3 pclk cycles
+psel           in     1       pclk     APB select
+penable        in     1       pclk     APB enable
+pwrite         in     1       pclk     APB write
+paddr          in     12      pclk     APB byte address, bits [1:0] ignored
+pwdata         in     32      pclk     APB write data
+prdata         out    32      pclk     APB read data
+pready         out    1       pclk     APB ready
+pslverr        out    1       pclk     APB slave error
+irq            out    1       pclk     interrupt, active high level
+scan_en        in     1                scan enable, 0 in func
+test_mode      in     1                test mode, 0 in func
+scan_in        in     8                scan chain inputs
+scan_out       out    8                scan chain outputs, 0 in func
+=============  =====  ======  =======  ==============================================================
+
+The streams have no ready. A sample is taken in every clk cycle in which its valid is high. A sample that
+arrives while the core is in reset is dropped. ``cor_valid`` follows ``obs_valid`` by eight cycles and is low
+while the core is in reset and for the first eight cycles after. Inputs are registered at the ports and
+outputs come straight from registers.
+
+APB transfers
+-------------
+
+The slave follows the AMBA APB protocol with wait states. A transfer takes a few pclk cycles, because each
+access crosses into the core domain and back. ``pready`` is low until the core has done the access. Read
+data and ``pslverr`` are valid in the cycle in which ``pready`` is high. A write of a read-only register or
+an access to an unmapped address ends without error and has no effect, and a read of either returns 0.
+``pslverr`` is high in two cases only: a write to the shadow set while an update owns it, and any transfer
+while the core is in reset.
+
+Registers
+---------
+
+Offsets are byte addresses. All registers are 32 bits and reset with the core reset, except where the table
+says otherwise. Reserved bits read 0 and ignore writes.
+
+=======  ===============  ====  ============  =============================================================
+Offset   Name             Acc   Reset         Fields
+=======  ===============  ====  ============  =============================================================
+0x000    ID               RO    see fields    [31:16] 0x7E0B part number, [15:8] 0x01 revision,
+                                              [7:0] TAP_PAIRS
+0x004    CTRL             RW    0             [0] auto_update, [1] auto_swap, [2] bypass
+0x008    CMD              WO    0             [0] start_capture, [1] start_update, [2] swap, [3] abort;
+                                              write 1 to act, reads 0
+0x00C    STATUS           RO    0             [0] busy, [3:1] phase, [4] shadow_owner, [5] shadow_ready,
+                                              [6] capture_valid, [7] error, [8] active_set
+0x010    IRQ_STATUS       W1C   0             [0] capture_done, [1] update_done, [2] swap_done, [3] error
+0x014    IRQ_ENABLE       RW    0             same bits as IRQ_STATUS
+0x018    CAPTURE_DELAY    RW    0             [10:0] signed delay D, -1024 to 1023
+0x01C    LAMBDA           RW    256           [23:0] regularization lambda, unsigned
+0x020    TAP_CENTER       RW    TAP_PAIRS/2   [2:0] tap of the identity and of the main tap
+0x024    UPDATE_CYCLES    RO    0             [15:0] cycles of the last update, saturating
+0x028    SINGULAR_BINS    RO    0             [8:0] singular bins of the last update, [16] target singular
+0x02C    SATURATION       RW    0             [15:0] saturated corrected samples, saturating; a write
+                                              clears it
+0x030    CAPTURE_START    RO    0             [15:0] Rs, [31:16] Os of the last capture
+0x100    SHADOW           RW    see text      tap window, 8 bytes a tap pair
+0x200    ACTIVE           RO    see text      tap window, 8 bytes a tap pair
+=======  ===============  ====  ============  =============================================================
+
+``TAP_CENTER`` takes values from 0 to TAP_PAIRS - 1, and a larger value written is stored as TAP_PAIRS - 1.
+
+``STATUS.phase`` is 0 idle, 1 capture, 2 forward, 3 accumulate, 4 solve, 5 inverse and 6 load.
+``busy`` is set in every phase but idle. ``shadow_owner`` is set while an update owns the shadow set, in
+phases 2 to 6. ``shadow_ready`` is set when an update has loaded the shadow set and is cleared by a swap, by
+an APB write to the shadow set, by ``abort`` and by a core reset. ``capture_valid`` is set when a capture
+completes and is cleared when a capture starts, by ``abort`` in the capture phase, and by a core reset.
+``error`` is ``IRQ_STATUS.error``. ``active_set`` toggles at each swap and is 0 after a core reset.
+
+``UPDATE_CYCLES`` counts clk cycles from the cycle after the last captured sample is stored (or the update's
+start, if it is started by command) to the cycle in which the shadow set is loaded. ``SINGULAR_BINS`` counts
+the bins that took the singular fallback, and bit 16 is set if the target solve did.
+
+Tap windows
+~~~~~~~~~~~
+
+Tap pair m (0 to TAP_PAIRS - 1) has two words in each window:
+
+========================  ===============  ======================================================
+Offset                    Contents         Fields
+========================  ===============  ======================================================
+0x100 + 8m, 0x200 + 8m    h1[m]            [15:0] re, [31:16] im, each Q11 sign-extended from 14
+0x104 + 8m, 0x204 + 8m    h2[m]            same
+========================  ===============  ======================================================
+
+A write uses bits [13:0] and [29:16]. Words beyond the last tap pair read 0. After a core reset both sets
+hold the identity at ``TAP_CENTER``'s reset value.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The level is formed in the core and
+synchronized into pclk, so ``irq`` follows a change within three pclk cycles. A W1C write that clears the
+last enabled bit removes ``irq`` within three pclk cycles of the write's completion.
+
+Commands
+--------
+
+A write to ``CMD`` delivers its set bits to the sequencer in one core cycle. They are taken in the order
+abort, swap, start_capture, start_update, each judged in the phase that the ones before it left. A command
+that its phase can't take is dropped and sets ``IRQ_STATUS.error``.
+
+==============  ==========================  ==========================  ==============================
+Command         idle                        capture                     forward to load (an update)
+==============  ==========================  ==========================  ==============================
+start_capture   taken, phase capture        dropped, error              dropped, error
+start_update    taken if capture_valid,     dropped, error              dropped, error
+                else dropped, error
+swap            taken                       taken                       dropped, error
+abort           no effect, no error         capture stops, idle         update stops, idle
+==============  ==========================  ==========================  ==============================
+
+A swap copies the whole shadow set into the active set in one cycle, between two corrected samples, sets
+``IRQ_STATUS.swap_done`` and toggles ``STATUS.active_set``. A swap in idle with no new shadow content copies
+the shadow set as it stands.
+
+An abort during an update leaves the active set as it is. An abort in the load phase can leave the shadow
+set partly written, and ``shadow_ready`` is then clear. An abort in the capture phase clears
+``capture_valid``.
+
+With ``CTRL.auto_update`` set the update starts in the cycle after the last sample is stored, as a
+start_update would. With ``CTRL.auto_swap`` set the sequencer swaps in the cycle after the shadow set is
+loaded, as a swap command would. A capture's completion sets ``IRQ_STATUS.capture_done`` and an update's
+completion sets ``IRQ_STATUS.update_done``.
+
+Requests that meet
+------------------
+
+==================================================  ================================================================
+Case                                                Outcome
+==================================================  ================================================================
+APB write to the shadow set while an update owns    the transfer ends with ``pslverr``, the shadow set is unchanged
+it (phases forward to load)
+APB read of the shadow set during an update         returns the shadow set as it stands, no error
+APB write to the shadow set in idle or capture      taken, g and q formed in the next cycle, ``shadow_ready`` cleared
+APB write of CAPTURE_DELAY during a capture         stored at once, read back as written, used at the next capture
+APB write of LAMBDA or TAP_CENTER during an update  stored at once, read back as written, used at the next update
+swap command during an update                       dropped, error; the shadow load is not disturbed
+auto swap and swap command in the same cycle        one swap
+swap command and a shadow write in one cycle        they can't meet: APB accesses reach the core one at a time
+write to IRQ_STATUS and a new event in one cycle    the event's bit is set, the other written bits are cleared
+write to SATURATION and a saturated sample          the count restarts at 0, that sample is not counted
+in one cycle
+any transfer while the core is in reset             ends with ``pslverr`` and read data 0, nothing written
+transfer waiting when a core reset starts           ends within four pclk cycles of the reset's assertion with
+                                                    ``pslverr``; a write in flight may or may not have been done
+APB reset during a transfer                         the transfer is abandoned; a core access already taken
+                                                    completes, with no other effect
+first transfer after a core reset ends              ends normally once the APB half sees the flag clear, which takes
+                                                    up to three pclk cycles; a transfer in those cycles ends with
+                                                    ``pslverr``
+first transfer after an APB reset ends              ends normally, the access is done
+first stream cycle after a core reset ends          the sample is taken as sample 0 of its stream
+==================================================  ================================================================
+
+Both resets may be asserted at any time, alone or together. After both have ended, no request from before
+them is performed.

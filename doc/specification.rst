@@ -1,0 +1,455 @@
+TEABERRY-ORX specification
+==========================
+
+TEABERRY-ORX is the observation equalizer and IQ-imbalance estimator of a DPD feedback receiver. It sits
+between one direct-conversion observation receiver and the DPD adaptation engine, corrects the receiver's IQ
+imbalance and frequency response with a widely linear FIR, and estimates that FIR's taps from a capture of
+the reference (transmit digital) stream and the observation stream. A chip holds two instances. The block is
+one flat level, top module ``teaberry_orx``, in ASAP7 at a core clock of 1.125 GHz (889 ps), signed off at
+SS, 0.63 V, 100 C with 5% OCV, and for hold also at FF.
+
+Two paths run through the block. The stream path runs all the time: the observation stream enters on the
+west edge, passes the FIR and leaves corrected on the east edge, one sample per cycle. The estimation path
+runs on command: you start a capture, and the block then transforms, accumulates, solves, turns the weights
+into taps, loads them into the shadow tap set and, if you enabled it, swaps them in between two samples.
+
+Ports and registers are specified in *TEABERRY-ORX interface*. This document gives the function, the number
+formats, the update sequence, the clocks and resets, and the physical plan.
+
+Units
+-----
+
+=====================  ==================  ==============================================================  ==============
+Unit                   Module              Function                                                        RAMs
+=====================  ==================  ==============================================================  ==============
+capture                ``orx_capture``     numbers the valid samples of each stream, aligns the two        8 x 256x64
+                                           streams by ``CAPTURE_DELAY``, packs two samples a word
+FFT engine             ``orx_fft``         256-point radix-2 transform, forward and inverse, one          4 x 256x34
+                                           butterfly a cycle shared by the two streams
+accumulator            ``orx_xspec``       per-bin read-modify-write of eight 32-bit sums over eight      2 x 256x128
+                                           frames
+solver                 ``orx_solver``      regularized widely linear 2x2 solve, one bin every 8 cycles    1 x 256x64
+widely linear FIR      ``orx_fir``         ``TAP_PAIRS`` direct and conjugate taps, active and shadow     none
+                                           sets
+register block         ``orx_regs``        APB slave, clock-domain bridge, register file, interrupt       none
+sequencer              ``orx_sequencer``   phases of the update, RAM ownership, tap extraction            none
+=====================  ==================  ==============================================================  ==============
+
+Every macro and library cell that the RTL names sits behind a wrapper: ``orx_sram_256x64``,
+``orx_sram_256x34`` and ``orx_sram_256x128`` around the fakeram macros, ``orx_clock_gate`` around
+ICGx1_ASAP7_75t_R, and ``orx_sync``, a two-flop synchronizer that also serves the reset synchronizers.
+
+``TAP_PAIRS`` is a parameter of the top (2 to 5). Its value is set from the first synthesis so that the
+block comes nearest 50,000 cells, counted as synthesized logic cells without buffers and ties. The measured
+counts by unit stand in the run records.
+
+Number formats
+--------------
+
+All values are two's complement. A value written Qn has n fractional bits. Shifts are arithmetic, so
+``v >>> s`` rounds toward minus infinity. Rounding to nearest adds half an LSB before the shift, so ties
+round up. Saturation clamps to the signed range of the stated width.
+
+==================  =============  ======================================================================
+Quantity            Width          Format
+==================  =============  ======================================================================
+stream sample       16 + 16 bits   I and Q, integer
+capture word        64 bits        even sample in [31:0], odd sample in [63:32], each {Q[15:0], I[15:0]}
+                                   with I in the low half
+spectrum value      17 + 17 bits   I in [16:0], Q in [33:17] of a spectra word
+twiddle             18 + 18 bits   Q16, cos and sin of 2 pi t / 256 rounded to nearest, t = 0 to 127
+correlation field   32 bits        integer, Q0 after the accumulator shift
+weight              16 + 16 bits   Q13, range -4 to just below 4, saturated
+weights word        64 bits        W1 re [15:0], W1 im [31:16], W2 re [47:32], W2 im [63:48]
+tap                 14 + 14 bits   Q11, range -4 to just below 4, saturated
+FIR coefficient     15 + 15 bits   g = h1 + h2 and q = j (h1 - h2), exact
+corrected sample    16 + 16 bits   rounded to nearest and saturated
+==================  =============  ======================================================================
+
+Capture
+-------
+
+The capture numbers the valid samples of each stream with a free-running 16-bit counter. The counters start
+at 0 when the core reset ends and advance on every valid sample, whether or not a capture runs. Sample
+number n of the reference stream is the n-th sample seen with ``ref_valid`` high since the core reset, and
+the same holds for the observation stream.
+
+When the sequencer takes a start (a ``CMD.start_capture`` write or, see below, none), it reads the numbers
+``nr`` and ``no`` of the next reference and observation samples and the signed delay ``D =
+CAPTURE_DELAY``. The capture then stores reference samples ``Rs`` to ``Rs + 2047`` and observation samples
+``Os`` to ``Os + 2047``, where
+
+* ``Rs = nr + max(0, no - D - nr)`` and ``Os = Rs + D``, computed modulo 2^16 with the difference
+  ``no - D - nr`` taken as a signed 16-bit value.
+
+So a positive delay pairs each reference sample with an observation sample ``D`` samples later, a negative
+delay the reverse, and the capture begins with the first pair for which both samples are still to come. The
+alignment depends on ``D`` alone, not on the cycle in which the start falls or on the valid gaps of either
+stream. The two counters start together at the end of a core reset, so calibrate ``CAPTURE_DELAY`` again
+after every core reset. ``CAPTURE_START`` reports ``Rs`` and ``Os``.
+
+Each stream's 2,048 samples are stored two a word, the even sample in the low half. RAM j (``cap_ref`` j or
+``cap_obs`` j) holds capture samples 512j to 512j + 511, at word address (s mod 512) / 2 for capture sample
+s. Frame f is capture samples 256f to 256f + 255, so frames 2j and 2j + 1 lie in RAM j.
+
+FFT engine
+----------
+
+The engine runs a 256-point decimation-in-time radix-2 transform in 8 stages. It reads its input in
+bit-reversed order and leaves every spectrum in natural bin order (RAM address = k), which the accumulator,
+the solver and the tap extraction all use.
+
+Let ``a0[i] = x[rev8(i)]``, where rev8 reverses the 8 bits of the index and x is the input as 17-bit I and
+Q. Stage s (0 to 7) has half-size ``h = 2^s`` and processes every pair ``(i, i + h)`` with ``i = 2h g + j``,
+``j = 0`` to ``h - 1``. Its twiddle index is ``t = j * (128 / h)`` and its twiddle ``w = wr + j wi`` has
+
+* ``wr = round(65536 cos(2 pi t / 256))`` and ``wi = -round(65536 sin(2 pi t / 256))`` in the forward
+  transform, ``wi = +round(65536 sin(2 pi t / 256))`` in the inverse.
+
+With ``u = a[i]`` and ``v = a[i + h]`` the butterfly computes, exactly,
+
+* ``p = v w``, that is ``pr = vr wr - vi wi`` and ``pi = vr wi + vi wr``,
+* ``a'[i] = (u * 2^16 + p + 2^16) >>> 17`` and ``a'[i + h] = (u * 2^16 - p + 2^16) >>> 17``, separately for
+  I and Q.
+
+Each stage therefore scales by one half with rounding, the forward output is ``X(k) = (1/256) sum x[n]
+exp(-j 2 pi k n / 256)`` and the inverse output is exactly the inverse DFT. A butterfly output's magnitude is
+at most the larger input magnitude plus 0.71 LSB of rounding, so a 16-bit capture (magnitude at most 46,341)
+gives spectra below 46,348 and a weight pair gives at most 46,347. Neither comes near the 17-bit range, so
+the engine needs and has no saturation.
+
+Stage 0 reads a capture RAM (forward) or the weights RAM (inverse) and writes spectra RAM A of its stream
+(``spec_ref0`` or ``spec_obs0``). Stage s reads one RAM of the pair and writes the other, and stage 7 leaves
+the result in RAM B (``spec_ref1`` and ``spec_obs1``). A reference butterfly and an observation butterfly
+alternate, so each RAM sees one read or one write a cycle. A stage takes 256 cycles and the pipeline drains
+within 10 more before the next stage reads what it wrote, so a forward pair takes 8 x 266 = 2,128 cycles.
+In the inverse both streams read the same weights word: the observation pair transforms W1 and the reference
+pair W2.
+
+Accumulator
+-----------
+
+For frame f the accumulator reads both spectra from RAM B, with Y the observation and X the reference
+spectrum and -k taken modulo 256, and adds to each bin k
+
+==========  =====================================================  ==================================
+Field       Term                                                   Exact products, then rounded
+==========  =====================================================  ==================================
+P+          abs(Y(k))^2                                            ``Yr^2 + Yi^2``
+P-          abs(Y(-k))^2                                           ``Y-r^2 + Y-i^2``
+C           Y(k) Y(-k)                                             re and im of the complex product
+R1          X(k) conj(Y(k))                                        re and im of the complex product
+R2          X(k) Y(-k)                                             re and im of the complex product
+==========  =====================================================  ==================================
+
+Each real and imaginary part is computed exactly and rounded once, ``term = (v + 8) >>> 4``. The shift of
+4 is fixed so that eight frames of spectra from 16-bit captures fit: a product is below 46,348^2 < 2^31.01,
+so a term is below 1.35e8 and eight terms below 1.08e9 < 2^31. The 32-bit sums therefore can't overflow and
+need no saturation. Frame 0 writes the terms without reading. The power RAM ``corr_pow`` holds
+``{Im C, Re C, P-, P+}`` with P+ in [31:0], and the reference RAM ``corr_ref`` holds ``{Im R2, Re R2, Im R1,
+Re R1}`` with Re R1 in [31:0].
+
+Bins are visited in mirror pairs (k, 256 - k) for k = 1 to 127, so that Y(k), Y(-k), X(k) and X(-k) are each
+read once, and bins 0 and 128, their own mirrors, are updated once each. A pass reads and writes each bin of
+both correlation RAMs once, reads on one cycle and writes back on the next, in 256 x 2 + 16 = 528 cycles.
+
+Note that the estimate needs eight frames whose content at +k and -k is independent. A stimulus that
+repeats every 256 samples makes ``abs(C)^2 = P+ P-`` in every bin, so every bin is singular and falls back as
+described below. Estimate from random band-limited traffic.
+
+Solver
+------
+
+The solver gives direct and conjugate weights W1 and W2 for each bin from the regularized normal equations
+
+    (R + lambda I) w = p + lambda wt,   R = [[P+, conj C], [C, P-]],   p = [R1, R2],
+
+where lambda is ``LAMBDA`` and ``wt = [W1t, W2t]`` is one flat target pair for all bins. A DPD capture is
+band-limited, and a bin that it doesn't excite must keep a sensible weight, or the truncated inverse spreads
+the error into every tap. The target is the same 2x2 system solved once on the correlations summed over all
+256 bins, with the identity ``[1, 0]`` as its own target. An ideal receiver therefore gets the identity, a
+receiver with a flat gain or a flat IQ imbalance gets that correction in every bin, and a frequency-dependent
+receiver gets its mean correction outside the excited band.
+
+Target pair
+~~~~~~~~~~~
+
+The solver first sums each of the eight fields over the 256 bins into 40-bit sums, then solves them as one
+bin with ``T1 = LAMBDA`` and ``T2 = 0`` (the identity target, see *Bin solve*). The result, rounded and
+saturated like any weight, is ``W1t`` and ``W2t``. Then it forms the regularization terms
+
+* ``T1 = (LAMBDA W1t + 4096) >>> 13`` and ``T2 = (LAMBDA W2t + 4096) >>> 13``, for re and im separately.
+
+Bin solve
+~~~~~~~~~
+
+For each bin (and once for the summed fields) the solver forms
+
+* ``A = P+ + LAMBDA``, ``D = P- + LAMBDA``, ``S1 = R1 + T1``, ``S2 = R2 + T2``, and C as read.
+
+It normalizes them by one shift common to the bin. ``sh`` is the smallest shift from 0 up such that each of
+A, D, Re C, Im C, Re S1, Im S1, Re S2, Im S2 and LAMBDA, shifted right by ``sh``, lies in -2^16 to 2^16 - 1.
+Lambda is added before the shift, so the shift leaves W unchanged. It gives
+
+* ``a = A >>> sh`` and ``d = D >>> sh``, each increased by 1 where ``LAMBDA >>> sh`` is 0, which holds the
+  regularization at one LSB or more after the shift, also for ``LAMBDA = 0``,
+* ``c = C >>> sh``, ``s1 = S1 >>> sh``, ``s2 = S2 >>> sh``,
+* ``det = a d - (cr^2 + ci^2)``.
+
+With ``det > 0`` the bin is regular, and
+
+* ``n1 = d s1 - conj(c) s2``, divided by ``det``, gives W1,
+* ``n2 = a s2 - c s1``, divided by ``det``, gives W2.
+
+A bin with ``det <= 0`` is singular and counted in ``SINGULAR_BINS``. A one-sided carrier makes ``abs(C)^2 =
+P+ P-`` exactly, and rounding can make det negative. The solver then fixes the weight of the weaker side at
+its target and solves the stronger side's equation alone:
+
+* with ``a >= d``, W2 = W2t and ``n1 = s1 - ((conj(c) W2t + 4096) >>> 13)``, divided by ``a``, gives W1;
+* with ``a < d``, W1 = W1t and ``n2 = s2 - ((c W1t + 4096) >>> 13)``, divided by ``d``, gives W2.
+
+So the mirror bins of a one-sided carrier keep W1 at its target and still cancel the image, and a bin that
+holds only the wanted signal keeps W2 at its target.
+
+Division
+~~~~~~~~
+
+Every quotient uses one reciprocal of its divisor q (det, a or d, always 1 or more). With ``e =
+floor(log2 q)``, the divisor's top 17 bits are ``m = q >> (e - 16)`` for ``e >= 16`` and ``m = q << (16 -
+e)`` otherwise, and the reciprocal is ``r = floor((2^34 - 1) / m)``, an 18-bit value from 2^17 to 2^18 - 1.
+Each part of the weight is ``W = sat16((n r + 2^(e + 4)) >>> (e + 5))``. Any exact method (a table and
+Newton-Raphson steps with a final correction, or a digit recurrence) gives the same r.
+
+The solver writes ``{W2, W1}`` for bin k at address k of the weights RAM. It takes the sum pass of 256
+cycles, the target solve and the bin solves at one bin every 8 cycles, 256 x 8 + 40 cycles.
+
+Taps
+----
+
+The inverse pair leaves ``h1[n]`` (from W1) in ``spec_obs1`` and ``h2[n]`` (from W2) in ``spec_ref1``, in
+Q13 on 17 bits. Tap m of each filter takes inverse output index ``(m - TAP_CENTER) mod 256`` and rounds it to
+14 bits, ``sat14((h + 2) >>> 2)``. The sequencer writes the taps into the shadow set. With ``CTRL.auto_swap``
+it then swaps them in.
+
+Each tap pair is held as written (h1 and h2, for read-back) and as ``g = h1 + h2`` and ``q = j (h1 - h2)``,
+that is ``qr = h2i - h1i`` and ``qi = h1r - h2r``. These are formed when the shadow set is written, so a
+swap copies finished values in one cycle.
+
+Widely linear FIR
+-----------------
+
+The FIR computes ``z[n] = sum over m of h1[m] y[n - m] + h2[m] conj(y[n - m])`` for m = 0 to ``TAP_PAIRS
+- 1``. Its delay line advances on ``obs_valid`` only and holds zeros after a core reset. With ``y = a + j b``
+each tap is computed as ``a g + b q``, four real multiplies a tap pair, exact in integers:
+
+* ``zr = sum of a_m gr[m] + b_m qr[m]`` and ``zi = sum of a_m gi[m] + b_m qi[m]``, in Q11,
+* ``cor = sat16((z + 1024) >>> 11)`` for I and Q.
+
+A corrected sample in which I or Q saturated increments ``SATURATION``. After a core reset the active set is
+the identity at tap ``TAP_CENTER``: ``h1[TAP_CENTER] = 2048`` (1.0), every other tap 0. With ``CTRL.bypass``
+the corrected sample is the newest observation sample, unchanged, with the same latency.
+
+The stream pipeline is eight cycles from port to port: the input register, the delay-line head, two
+multiply stages, two adder stages, round and saturate, and the output register. A sample at ``obs_i`` in
+cycle n gives, with valid in every cycle, the corrected sample whose newest input it is at ``cor_i`` in
+cycle n + 8 (``FIGURE stream_latency_cycles``), two below the limit of 10. ``cor_valid`` follows
+``obs_valid`` by the same eight cycles, so the stream carries one sample per cycle
+(``FIGURE stream_rate_pct`` is 100).
+
+A swap is atomic. All products of one corrected sample are formed in the same cycle from one tap set, and
+the swap copies the whole shadow set into the active set between two cycles.
+
+Update sequence
+---------------
+
+An update runs in phases. The sequencer's phase selects the unit that drives each RAM, and no two units own
+a RAM in one phase.
+
+=================  ===============================================  ====================  =========
+Phase              Work                                             RAMs owned            Cycles
+=================  ===============================================  ====================  =========
+capture            store 2,048 samples of each stream               cap_ref, cap_obs      stream
+forward f          forward pair of frame f, 8 stages                cap (read), spec      2,128
+accumulate f       accumulation pass of frame f                     spec B, corr          528
+solve              sum pass, target solve, 256 bin solves           corr, weight          2,400
+inverse            inverse pair, 8 stages                           weight, spec          2,128
+load               tap extraction and shadow load                   spec B, shadow set    about 20
+=================  ===============================================  ====================  =========
+
+The forward and accumulate phases repeat for f = 0 to 7, forward pair f then pass f, so that pass f reads
+frame f's spectra from RAM B before frame f + 1 overwrites them. The update takes 8 x 2,656 + 2,400 +
+2,128 + 20, about 25,800 cycles from the last captured sample to a loaded shadow set, against the limit of
+48,000. The sequencer counts these cycles in ``UPDATE_CYCLES``. The bench reports ``FIGURE update_cycles`` at
+the ports, from the last sample that the capture stores to the first corrected sample on the new taps,
+with ``CTRL.auto_update`` and ``CTRL.auto_swap`` set.
+
+The sequencer takes ``LAMBDA`` and ``TAP_CENTER`` when an update starts and ``CAPTURE_DELAY`` when a
+capture starts, so configuration written during an update takes effect at the next one. Commands, their
+outcome in each phase, and the conflicts between the APB and the sequencer are specified in *TEABERRY-ORX
+interface*.
+
+Memories
+--------
+
+====================  =================  ===============  ==================================  ===========================================
+Instances             Macro              Size (um)        Contents                            Owners, by phase
+====================  =================  ===============  ==================================  ===========================================
+cap_ref0 to 3         fakeram_256x64     16.72 x 42       reference capture                   capture (write), forward stage 0 (read)
+cap_obs0 to 3         fakeram_256x64     16.72 x 42       observation capture                 capture, forward stage 0
+spec_ref0, 1          fakeram7_256x34    8.93 x 42        reference spectra, h2               FFT, accumulator, load
+spec_obs0, 1          fakeram7_256x34    8.93 x 42        observation spectra, h1             FFT, accumulator, load
+corr_pow              fakeram_256x128    16.72 x 84       P+, P-, C                           accumulator, solver
+corr_ref              fakeram_256x128    16.72 x 84       R1, R2                              accumulator, solver
+weight                fakeram_256x64     16.72 x 42       W1, W2                              solver (write), inverse stage 0 (read)
+====================  =================  ===============  ==================================  ===========================================
+
+The macros total 10,629 um2. Each wrapper registers every RAM input (chip enable, write enable, address
+and data) and registers the read data next to the macro, so a read issued in cycle t returns data in cycle
+t + 3. The wrapper holds chip enable low while ``scan_en`` is high. The kit's behavioural models OR a write
+into the old word; the project's own models of the three macros, which the testbench and sign-off use,
+write the word as a real RAM does.
+
+Clocks, resets and modes
+------------------------
+
+=======  =======  ==========  ========  ==========================================
+Clock    Port     func        shift     Notes
+=======  =======  ==========  ========  ==========================================
+clk      clk      0.889 ns    10 ns     core, west edge, mid-height
+pclk     pclk     10 ns       10 ns     APB, asynchronous to clk
+=======  =======  ==========  ========  ==========================================
+
+All registers but the APB slave and its half of the bridge are on clk. Crossings exist only in the bridge
+inside ``orx_regs``: a four-phase request and acknowledge, each through ``orx_sync``, with address, write
+data and read data held stable while the request is up, and two levels into pclk through ``orx_sync``, the
+interrupt and a core-in-reset flag. No synchronizer is behind a clock gate. The core half acts only on a rise
+of the synchronized request that it has seen low since its own reset, so a request left over from before a
+reset is never performed.
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asserted asynchronously. Each is synchronized into
+its own domain by an ``orx_sync`` and then used synchronously, because ASAP7's scan flops have no
+asynchronous reset. In ``test_mode`` the port bypasses the synchronizer. Every functional clock-gate enable
+includes its domain's synchronized reset, so each gate is open in every reset cycle and the synchronous reset
+reaches every flop.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough for its synchronizer to assert, for the synchronous reset to act, and for the
+other domain to see it where it must.
+
+* ``presetn`` low for at least 3 pclk cycles (30 ns): two cycles for the synchronizer to assert and one in
+  which the APB half's synchronous reset acts. The core half of the bridge needs nothing from it, because it
+  sees the request fall through its own synchronizer within 3 clk cycles and then drops its acknowledge.
+* ``rst_n`` low for at least 34 clk cycles (3 pclk cycles). The core needs only 3 clk cycles (two to assert
+  the synchronizer and one for the synchronous reset), but the core-in-reset flag must stay set over at least
+  two rising pclk edges for the APB half's synchronizer to see it, which 3 pclk cycles (33.75 clk cycles)
+  guarantee.
+
+A core reset alone stops the stream (``cor_valid`` low, arriving samples dropped), aborts a capture or an
+update, restores the identity taps and clears the core registers. While the synchronized core-in-reset flag
+is set, the APB half ends every transfer, and one already waiting, with ``pslverr`` high and read data 0. An
+APB reset alone leaves the stream and the core registers as they are. The core half of the bridge then
+finishes a request that it has already taken, and its acknowledge is dropped when the request falls.
+
+Modes
+~~~~~
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and
+clk runs at 10 ns. Scan outputs are constant in ``func``, because each chain reaches ``scan_out`` through a
+gate that ``test_mode`` enables. In shift the reset bypass makes ``rst_n`` and ``presetn`` reach flops
+directly.
+
+Each unit but the FIR has its own clock gate, with its test enable on ``scan_en``. The FIR runs ungated, and
+its shadow set has a gate of its own.
+
+Test
+----
+
+The block has full scan. Every flop becomes an SDFH scan flop (QN only, so chains invert). The flow swaps
+flops after the floorplan and stitches eight chains by location after the first global placement, from
+``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 are on clk and chain 7 on pclk, so no chain crosses a
+clock and none needs a lockup latch. No chain ends on a synchronizer's first stage. The scan ports stand in
+the RTL with ``scan_out`` tied low. The RAMs are not scanned.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 with the long side north-south. From the estimated 7,000 um2 of cells
+and 10,629 um2 of macros at a starting utilization of 54%, the core is about 148 x 221 um. The outline is
+fixed at RTL freeze from the frozen netlist's area. In what follows x runs east from the west edge and y
+north from the south edge.
+
+==============  ============  ==========================================================================
+Region          y (um)        Content
+==============  ============  ==========================================================================
+north tier      135 to 221    west column cap_obs2, 3 (MY); spec_ref0, 1 stacked (MY) and spec_obs0, 1
+                              stacked (R0) facing the FFT engine between them; cap_ref2, 3 (MY) and
+                              cap_ref0, 1 (R0) facing the reference capture logic in the north-east
+stream band     86 to 135     observation input registers at the west edge, FIR delay line and
+                              multipliers in the middle, output registers at the east edge, sequencer
+                              and tap extraction
+south tier      0 to 86       west column cap_obs0, 1 (MY); weight (MY) facing the solver; corr_pow and
+                              corr_ref facing each other around the accumulator in the south-east; APB
+                              bridge and register file at the south edge
+==============  ============  ==========================================================================
+
+Each north column stacks 42 + 2 + 42 = 86 um, which sets the north tier's height. The approximate x ranges
+are the west column 0 to 16.7, observation capture logic 16.7 to 30, spec_ref 30 to 39, FFT 39 to 80,
+spec_obs 80 to 89, cap_ref2 and 3 96 to 112.7, reference capture logic 112.7 to 130.8 and cap_ref0 and 1
+130.8 to 147.5. In the south tier the weight RAM is at 30 to 46.7, the solver 46.7 to 84, corr_ref 84 to
+100.7, the accumulator 100.7 to 130.8 and corr_pow 130.8 to 147.5. The accumulator's 30 um column keeps its
+7,000 cells near 46% local density. A fakeram has all pins on its west edge (M4) in R0, so macros are only
+R0 or MY and always turn their pins to the logic they serve. Macros in a column stand 2 um apart, and
+macros on the edge sit flush with the core.
+
+===============  ============================  =================================================
+Interface        Edge                          Ports
+===============  ============================  =================================================
+observation      west, mid-height              obs_valid, obs_i, obs_q
+core clock       west, mid-height              clk, rst_n
+reference        north, x 113 to 130           ref_valid, ref_i, ref_q
+corrected        east, mid-height              cor_valid, cor_i, cor_q
+APB and test     south                         pclk, presetn, APB, irq, scan_en, test_mode, scan
+===============  ============================  =================================================
+
+Every port is registered at the edge. Input and output registers sit within about 10 um of their pins, and
+their clock must arrive within 44 ps of the mean.
+
+Clock tree
+----------
+
+clk enters at the west edge, mid-height. A trunk runs to the die centre and a balanced tree reaches every
+flop and all 15 SRAM clock pins. The SRAMs hang on the register tree, not on a macro tree of their own. The
+farthest sink lies about 258 um (Manhattan) from the pin, so clock wires go on M5 and M6 with double width
+and spacing, and clock buffers may be SLVT. The targets at SS are an insertion delay of at most 350 ps and a
+skew of at most 80 ps over every flop and SRAM clock pin. pclk has its own tree.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 the straps that also join each SRAM's M4 supply pins, M7 light straps,
+and M8 and M9 a wide mesh that carries power only. Signals use M1 to M7. The power estimate is 45 mW for the
+15 SRAMs (3 mW each) plus the logic, about 3 W/mm2, so IR drop is a main risk. The limit is 2% of 0.63 V,
+12.6 mV, with power taken at SS. The bump plan that the analysis assumes is in *TEABERRY-ORX integration
+notes*: each rail on a 50 um bump array with 16 um pads, each pad fed as the points of the M9 straps under
+it. The M8 and M9 mesh is sized for 1.6% at the estimated power.
+
+Timing budget
+-------------
+
+At SS a stage gets 650 ps of logic: 889 ps less 27 ps of uncertainty, up to 80 ps of skew, clock OCV on the
+unshared branches, an SDFH clock-to-output of about 63 ps, setup, and the 5% data derate. A fakeram read is
+218 ps, which the 10% derate on a typical-only view makes 240 ps, and its setup and hold of 50 ps become 55
+ps. Every RAM input comes from a register and every read is registered next to the macro, so no logic
+shares a stage with a RAM access. The RAM clock pins must arrive with their registers, not apart, or hold
+buffers at the roughly 1,100 RAM input pins take the whole hold-buffer allowance.
+
+==============  ==============================================================================
+Path            Pipeline
+==============  ==============================================================================
+FFT loop        RAM, read register, two multiply stages, add and scale, write register, RAM
+accumulator     RAM read and write alternate, a bin is written back before it is read again
+FIR             input register, delay-line head, two multiply stages, two adder stages, round
+                and saturate, output register
+==============  ==============================================================================
