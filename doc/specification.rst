@@ -154,8 +154,9 @@ read once, and bins 0 and 128, their own mirrors, are updated once each. A pass 
 both correlation RAMs once, reads on one cycle and writes back on the next, in 256 x 2 + 16 = 528 cycles.
 
 Note that the estimate needs eight frames whose content at +k and -k is independent. A stimulus that
-repeats every 256 samples makes ``abs(C)^2 = P+ P-`` in every bin, so every bin is singular and falls back as
-described below. Estimate from random band-limited traffic.
+repeats every 256 samples makes ``abs(C)^2 = P+ P-`` in every bin, so every bin that it excites well above
+LAMBDA is singular and falls back as described below, and the estimate corrects only the direct response.
+Estimate from random band-limited traffic.
 
 Solver
 ------
@@ -191,25 +192,31 @@ It normalizes them by one shift common to the bin. ``sh`` is the smallest shift 
 A, D, Re C, Im C, Re S1, Im S1, Re S2, Im S2 and LAMBDA, shifted right by ``sh``, lies in -2^16 to 2^16 - 1.
 Lambda is added before the shift, so the shift leaves W unchanged. It gives
 
-* ``a = A >>> sh`` and ``d = D >>> sh``, each increased by 1 where ``LAMBDA >>> sh`` is 0, which holds the
-  regularization at one LSB or more after the shift, also for ``LAMBDA = 0``,
-* ``c = C >>> sh``, ``s1 = S1 >>> sh``, ``s2 = S2 >>> sh``,
+* ``a = A >>> sh``, ``d = D >>> sh``, ``c = C >>> sh``, ``s1 = S1 >>> sh`` and ``s2 = S2 >>> sh``,
+* where ``LAMBDA >>> sh`` is 0, a and d increased by 1 and s1 and s2 by ``(W1t + 4096) >>> 13`` and ``(W2t
+  + 4096) >>> 13`` (re and im), which holds the regularization at one LSB or more after the shift on both
+  sides of the equations, also for ``LAMBDA = 0``,
 * ``det = a d - (cr^2 + ci^2)``.
 
-With ``det > 0`` the bin is regular, and
+In the target solve the hold adds 1 to s1 and nothing to s2, as for the identity target.
+
+Truncating a, d and c to their mantissas moves det by up to about 2.5 (a + d). A bin with ``det > 64 (a +
+d)`` is regular, and
 
 * ``n1 = d s1 - conj(c) s2``, divided by ``det``, gives W1,
 * ``n2 = a s2 - c s1``, divided by ``det``, gives W2.
 
-A bin with ``det <= 0`` is singular and counted in ``SINGULAR_BINS``. A one-sided carrier makes ``abs(C)^2 =
-P+ P-`` exactly, and rounding can make det negative. The solver then fixes the weight of the weaker side at
-its target and solves the stronger side's equation alone:
+A bin with ``det <= 64 (a + d)`` is singular and counted in ``SINGULAR_BINS``. Its det lies within about
+25 times its own rounding error of zero, so the 2x2 solve would return noise. A one-sided carrier makes
+``abs(C)^2 = P+ P-`` exactly, and rounding can then make det small or negative. The solver fixes the weight
+of the weaker side at its target and solves the stronger side's equation alone:
 
 * with ``a >= d``, W2 = W2t and ``n1 = s1 - ((conj(c) W2t + 4096) >>> 13)``, divided by ``a``, gives W1;
 * with ``a < d``, W1 = W1t and ``n2 = s2 - ((c W1t + 4096) >>> 13)``, divided by ``d``, gives W2.
 
 So the mirror bins of a one-sided carrier keep W1 at its target and still cancel the image, and a bin that
-holds only the wanted signal keeps W2 at its target.
+holds only the wanted signal keeps W2 at its target. A bin with no energy at all is singular too where
+LAMBDA after the shift is small, and then takes the target pair, as the regular solve would.
 
 Division
 ~~~~~~~~
