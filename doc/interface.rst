@@ -47,8 +47,9 @@ The slave follows the AMBA APB protocol with wait states. A transfer takes a few
 access crosses into the core domain and back. ``pready`` is low until the core has done the access. Read
 data and ``pslverr`` are valid in the cycle in which ``pready`` is high. A write of a read-only register or
 an access to an unmapped address ends without error and has no effect, and a read of either returns 0.
-``pslverr`` is high in two cases only: a write to the shadow set while an update owns it, and any transfer
-while the core is in reset.
+``pslverr`` is high in two cases only: a write to the shadow set while an update owns it, and a transfer
+that the core has not answered while the core is in reset. A write to the shadow window beyond the last tap
+pair is an unmapped access.
 
 Registers
 ---------
@@ -85,13 +86,16 @@ Offset   Name             Acc   Reset         Fields
 ``STATUS.phase`` is 0 idle, 1 capture, 2 forward, 3 accumulate, 4 solve, 5 inverse and 6 load.
 ``busy`` is set in every phase but idle. ``shadow_owner`` is set while an update owns the shadow set, in
 phases 2 to 6. ``shadow_ready`` is set when an update has loaded the shadow set and is cleared by a swap, by
-an APB write to the shadow set, by ``abort`` and by a core reset. ``capture_valid`` is set when a capture
+an APB write to the shadow set, by ``abort`` outside idle and by a core reset. It is not cleared when an
+update starts, so a flag left from an earlier update stays set until the load phase ends or an abort
+clears it. ``capture_valid`` is set when a capture
 completes and is cleared when a capture starts, by ``abort`` in the capture phase, and by a core reset.
 ``error`` is ``IRQ_STATUS.error``. ``active_set`` toggles at each swap and is 0 after a core reset.
 
-``UPDATE_CYCLES`` counts clk cycles from the cycle after the last captured sample is stored (or the update's
-start, if it is started by command) to the cycle in which the shadow set is loaded. ``SINGULAR_BINS`` counts
-the bins that took the singular fallback, and bit 16 is set if the target solve did.
+``UPDATE_CYCLES`` counts the clk cycles of the last update, from the first cycle of its forward phase to
+the last cycle of its load phase, both included. ``SINGULAR_BINS`` counts the bins that took the singular
+fallback, and bit 16 is set if the target solve did. Both are updated when the solve phase ends, so an update
+aborted after its solve still leaves its count.
 
 Tap windows
 ~~~~~~~~~~~
@@ -140,9 +144,9 @@ An abort during an update leaves the active set as it is. An abort in the load p
 set partly written, and ``shadow_ready`` is then clear. An abort in the capture phase clears
 ``capture_valid``.
 
-With ``CTRL.auto_update`` set the update starts in the cycle after the last sample is stored, as a
-start_update would. With ``CTRL.auto_swap`` set the sequencer swaps in the cycle after the shadow set is
-loaded, as a swap command would. A capture's completion sets ``IRQ_STATUS.capture_done`` and an update's
+With ``CTRL.auto_update`` set the update starts when the capture completes, as a start_update would. With
+``CTRL.auto_swap`` set the sequencer swaps two cycles after the last tap is written, once the FIR has formed
+g and q, and the swap is judged like a swap command of that cycle. A capture's completion sets ``IRQ_STATUS.capture_done`` and an update's
 completion sets ``IRQ_STATUS.update_done``.
 
 Requests that meet
@@ -158,18 +162,22 @@ APB write to the shadow set in idle or capture      taken, g and q formed in the
 APB write of CAPTURE_DELAY during a capture         stored at once, read back as written, used at the next capture
 APB write of LAMBDA or TAP_CENTER during an update  stored at once, read back as written, used at the next update
 swap command during an update                       dropped, error; the shadow load is not disturbed
+a command in the cycle in which a unit completes    the command is judged first; an abort in the cycle in which a
+                                                    capture completes discards the capture
 auto swap and swap command in the same cycle        one swap
 swap command and a shadow write in one cycle        they can't meet: APB accesses reach the core one at a time
 write to IRQ_STATUS and a new event in one cycle    the event's bit is set, the other written bits are cleared
 write to SATURATION and a saturated sample          the count restarts at 0, that sample is not counted
 in one cycle
 any transfer while the core is in reset             ends with ``pslverr`` and read data 0, nothing written
-transfer waiting when a core reset starts           ends within four pclk cycles of the reset's assertion with
-                                                    ``pslverr``; a write in flight may or may not have been done
+transfer waiting when a core reset starts           ends within five pclk cycles of the reset's assertion with
+                                                    ``pslverr``, unless the core had already answered it, in which
+                                                    case it ends normally; a write in flight may or may not have
+                                                    been done
 APB reset during a transfer                         the transfer is abandoned; a core access already taken
                                                     completes, with no other effect
 first transfer after a core reset ends              ends normally once the APB half sees the flag clear, which takes
-                                                    up to three pclk cycles; a transfer in those cycles ends with
+                                                    up to five pclk cycles; a transfer in those cycles ends with
                                                     ``pslverr``
 first transfer after an APB reset ends              ends normally, the access is done
 first stream cycle after a core reset ends          the sample is taken as sample 0 of its stream

@@ -24,15 +24,15 @@ Unit                   Module              Function                             
 =====================  ==================  ==============================================================  ==============
 capture                ``orx_capture``     numbers the valid samples of each stream, aligns the two        8 x 256x64
                                            streams by ``CAPTURE_DELAY``, packs two samples a word
-FFT engine             ``orx_fft``         256-point radix-2 transform, forward and inverse, one          4 x 256x34
+FFT engine             ``orx_fft``         256-point radix-2 transform, forward and inverse, one           4 x 256x34
                                            butterfly a cycle shared by the two streams
-accumulator            ``orx_xspec``       per-bin read-modify-write of eight 32-bit sums over eight      2 x 256x128
+accumulator            ``orx_xspec``       per-bin read-modify-write of eight 32-bit sums over eight       2 x 256x128
                                            frames
-solver                 ``orx_solver``      regularized widely linear 2x2 solve, one bin every 8 cycles    1 x 256x64
-widely linear FIR      ``orx_fir``         ``TAP_PAIRS`` direct and conjugate taps, active and shadow     none
+solver                 ``orx_solver``      regularized widely linear 2x2 solve, one bin every 8 cycles     1 x 256x64
+widely linear FIR      ``orx_fir``         ``TAP_PAIRS`` direct and conjugate taps, active and shadow      none
                                            sets
-register block         ``orx_regs``        APB slave, clock-domain bridge, register file, interrupt       none
-sequencer              ``orx_sequencer``   phases of the update, RAM ownership, tap extraction            none
+register block         ``orx_regs``        APB slave, clock-domain bridge, register file, interrupt        none
+sequencer              ``orx_sequencer``   phases of the update, RAM ownership, tap extraction             none
 =====================  ==================  ==============================================================  ==============
 
 Every macro and library cell that the RTL names sits behind a wrapper: ``orx_sram_256x64``,

@@ -1,0 +1,66 @@
+TEABERRY-ORX integration notes
+==============================
+
+These notes are for the team that places two instances of ``teaberry_orx`` on the chip. Ports and
+registers are in *TEABERRY-ORX interface*, the function in *TEABERRY-ORX specification*.
+
+Placement and pins
+------------------
+
+The block is a rectangle of 1.5:1, long side north-south. Place it so that its west edge faces the
+observation receiver interface, its north edge the transmit datapath and its east edge the DPD engine.
+APB, interrupt and scan pins are on the south edge. The outline is fixed at RTL freeze.
+
+Signals route on M1 to M7 inside the block. M8 and M9 carry power only, and the chip's power mesh joins
+the block's M9 straps.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.125 GHz and ``pclk`` at 100 MHz, asynchronous to each other. The transmit datapath and
+the DPD engine beside the block are balanced to a shared latency, which caps the block's clock insertion
+delay at 350 ps at SS. The timing model gives the clock latency at each port.
+
+Hold ``rst_n`` low for at least 34 clk cycles and ``presetn`` for at least 3 pclk cycles. Both may be
+asserted at any time and in any order. After a core reset, calibrate ``CAPTURE_DELAY`` again, because the
+sample numbering of both streams restarts.
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's registers.
+
+=================  ===============  =======================================
+Interface          Budget (func)    Outside driver and load
+=================  ===============  =======================================
+obs_*              input 445 ps     BUFx4_ASAP7_75t_L, 5 fF
+ref_*              input 400 ps     BUFx4_ASAP7_75t_L, 5 fF
+cor_*              output 355 ps    BUFx4_ASAP7_75t_L, 5 fF
+APB, irq           4 ns             BUFx4_ASAP7_75t_L, 5 fF
+scan (shift)       4 ns             BUFx4_ASAP7_75t_L, 5 fF
+=================  ===============  =======================================
+
+Power
+-----
+
+The power estimate is about 3 W/mm2, 45 mW of it in the 15 SRAMs (3 mW each, an estimate from their
+abstract models). The static IR-drop limit is 2% of 0.63 V (12.6 mV) per rail at SS.
+
+The block's IR analysis assumes this bump plan: each rail (VDD and VSS) on a 50 um bump array with 16 um
+pads, offset so that the two rails interleave, and each pad fed as the points of the block's M9 straps
+under it. Any other plan needs the analysis to be run again. If the block cannot meet the limit on a 50 um
+array, these notes ask for a 35 um pitch, and the README says so.
+
+Test
+----
+
+The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz with
+``test_mode`` and ``scan_en`` high. Chains 0 to 6 are on clk and chain 7 on pclk. Every chain inverts,
+because ASAP7's scan flop has only QN. In functional mode hold ``test_mode`` and ``scan_en`` low, and the scan
+outputs are then 0. The SRAMs are not scanned.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the GDS, the LEF abstract, Liberty timing models for each corner with the clock
+latency at each port, the netlist, the SPEF and the SDC by mode into build/handoff/.
