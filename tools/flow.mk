@@ -1,0 +1,116 @@
+# Tool commands of the build
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+include $(PROJECT)/flow/libraries.mk
+
+# Libraries at SS
+# The RVT sequential library holds the clock gate that the RTL names; no other RVT cell is mapped.
+cell_libs = $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
+SYNTH_LIBS = $(call cell_libs,SS,$(SYNTH_THRESHOLDS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SRAM_LIBS)
+SLOW_LIBS = $(call cell_libs,SS,$(LAYOUT_THRESHOLDS)) $(SRAM_LIBS)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(LAYOUT_THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+
+# Synthesis with gatesyn
+# $(1) is the output folder; the RTL comes from RTL_FILES.
+define run_synthesis
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=medium \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE_CELLS) *_ASAP7_75t_R" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=$(FLOW_SDC) \
+	$(GATESYN) $(PROJECT)/tools/synth.tcl 2>&1 | tee $(1)/synth.log
+	grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+
+# OpenROAD-flow-scripts on laypnr
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line. $(1) is the stage's folder.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)" \
+  WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+
+# Run an OpenROAD script in laypnr
+# $(1) is the script, $(2) its log; the caller's variables go in the environment.
+run_layout_script = $(LAYPNR) -no_init -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Run an OpenROAD script in openroad, which can draw
+run_picture_script = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Floorplan stage
+# $(1) is the stage's folder, $(2) the netlist.
+define run_floorplan
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(2) $(1)/results/1_2_yosys.v
+	cp $(FLOW_SDC) $(1)/results/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth do-floorplan
+	STAGE_DB=$(1)/results/2_floorplan.odb STAGE_DEF=$(1)/$(TOP).def \
+	  $(call run_layout_script,$(PROJECT)/flow/write_def.tcl,$(1)/logs/write_def.log)
+endef
+
+# Placement stage, through global placement, resizing and legalization
+# $(1) is the stage's folder, $(2) the floorplan's folder.
+define run_place
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(2)/results/2_floorplan.odb $(2)/results/2_floorplan.sdc $(2)/results/1_synth.sdc $(1)/results/
+	$(call orfs,$(1)) do-place
+	STAGE_DB=$(1)/results/3_place.odb STAGE_DEF=$(1)/$(TOP).def STAGE_NETLIST=$(1)/$(TOP).v \
+	  $(call run_layout_script,$(PROJECT)/flow/write_def.tcl,$(1)/logs/write_def.log)
+	STAGE_DB=$(1)/results/3_place.odb STAGE_SDC=$(FLOW_SDC) STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_REPORTS=$(1)/reports SLOW_LIBS="$(SLOW_LIBS)" \
+	  $(call run_layout_script,$(PROJECT)/flow/report_place.tcl,$(1)/logs/report_place.log)
+endef
+
+# Power-grid analysis of the floorplan
+define run_grid_analysis
+	mkdir -p $(1)
+	STAGE_DB=$(2)/results/2_floorplan.odb STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_REPORTS=$(1) SLOW_LIBS="$(SLOW_LIBS)" \
+	  $(call run_layout_script,$(PROJECT)/flow/grid_analysis.tcl,$(1)/grid_analysis.log)
+endef
+
+# CI checks of the placed design
+# $(1) is the folder of its log, $(2) the placement's folder and $(3) the constraints.
+flow_checks = STAGE_DB=$(2)/results/3_place.odb STAGE_SDC=$(3) STAGE_RC=$(PLATFORM_DIR)/setRC.tcl SLOW_LIBS="$(SLOW_LIBS)" \
+  $(call run_layout_script,$(PROJECT)/flow/ci_checks.tcl,$(1)/ci_checks.log)
+
+# Layout picture of the placed design
+define run_picture
+	STAGE_DEF=$(2)/$(TOP).def STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_IMAGES=$(1) \
+	  $(call run_picture_script,$(PROJECT)/flow/picture.tcl,$(1)/picture.log)
+endef
+
+# Floorplan check
+# $(1) is the folder of its log, $(2) the DEF and $(3) the flow settings.
+floorplan_check = STAGE_DEF=$(2) STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_CONFIG=$(3) \
+  $(call run_layout_script,$(PROJECT)/scripts/check_floorplan.tcl,$(1)/check_floorplan.log)
+
+# A YAML list of quoted words
+comma = ,
+empty =
+space = $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the real folder with its inputs below.
+# Scan is held off by scan_en = 0 and the scan outputs are taken off both designs.
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/golden $(1)/candidate
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(1)/golden/reference.v --findings $(1)/golden/reference.found $(RTL_FILES) 2>&1 | tee $(1)/reference.log
+	STAGE_DB=$(2)/results/3_place.odb STAGE_NETLIST=$(1)/candidate/$(TOP).v \
+	  $(call run_layout_script,$(PROJECT)/flow/write_functional_netlist.tcl,$(1)/netlist.log)
+	cp -r $(3) $(1)/golden/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(call yaml_list,$(SLOW_LIBS))|" -e 's|@THREADS@|$(THREADS)|' \
+	  $(PROJECT)/tools/eqcheck.yaml.in > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+endef
