@@ -16,7 +16,7 @@ Case   Failing case                                      Severity  Fix          
 2      A one-sided carrier makes abs(C)^2 = P+ P-, and   serious   Lambda at least one LSB after the bin's shift,   bench ``solver`` (one-sided carrier,
        rounding can make det negative, so the bin was              added before the shift; a bin with det not       LAMBDA 0 and 1, zero capture),
        zeroed and the carrier lost.                                positive falls back and is counted.              SINGULAR_BINS read back
-3      A synchronous reset never reaches flops behind    serious   Every functional gate enable includes its        poppy four-state reset check, gate-level
+3      A synchronous reset never reaches flops behind    serious   Every functional gate enable includes its        four-state reset simulation, gate-level
        a closed clock gate, so irq is unknown after                domain's synchronized reset.                     simulation from random starts, bench
        reset.                                                                                                       ``registers`` (every register read in the
                                                                                                                     first cycle after reset)
