@@ -48,7 +48,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "teaberry_orx_tb",
+    "files": [
+      "tb/orx_tb_pkg.sv",
+      "tb/orx_apb_master.sv",
+      "tb/orx_stream_driver.sv",
+      "tb/orx_stream_checker.sv",
+      "tb/teaberry_orx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=registers +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=apb_reset +seed=4",
+      "+test=both_resets +seed=5",
+      "+test=swaps +seed=6",
+      "+test=capture_delay +seed=7",
+      "+test=solver +seed=8",
+      "+test=identity +seed=9",
+      "+test=periodic +seed=10",
+      "+test=flatgain +seed=11",
+      "+test=random +seed=12"
+    ],
+    "defines": [],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/orx_model.py",
   "macros": [

@@ -81,7 +81,8 @@ Offset   Name             Acc   Reset         Fields
 0x200    ACTIVE           RO    see text      tap window, 8 bytes a tap pair
 =======  ===============  ====  ============  =============================================================
 
-``TAP_CENTER`` takes values from 0 to TAP_PAIRS - 1, and a larger value written is stored as TAP_PAIRS - 1.
+``TAP_CENTER`` takes values from 0 to TAP_PAIRS - 1. A write takes bits [2:0] alone, and a field value above
+TAP_PAIRS - 1 is stored as TAP_PAIRS - 1.
 
 ``STATUS.phase`` is 0 idle, 1 capture, 2 forward, 3 accumulate, 4 solve, 5 inverse and 6 load.
 ``busy`` is set in every phase but idle. ``shadow_owner`` is set while an update owns the shadow set, in
@@ -180,7 +181,9 @@ first transfer after a core reset ends              ends normally once the APB h
                                                     up to five pclk cycles; a transfer in those cycles ends with
                                                     ``pslverr``
 first transfer after an APB reset ends              ends normally, the access is done
-first stream cycle after a core reset ends          the sample is taken as sample 0 of its stream
+first stream cycles after a core reset ends         samples at the ports in the first two cycles after ``rst_n``
+                                                    rises are dropped while the synchronizer releases the reset;
+                                                    the first sample taken is sample 0 of its stream
 ==================================================  ================================================================
 
 Both resets may be asserted at any time, alone or together. After both have ended, no request from before

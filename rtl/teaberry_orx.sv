@@ -510,8 +510,8 @@ module teaberry_orx #(
   logic        cap_obs_ram_we;
   logic [7:0]  cap_ref_ram_addr;
   logic [7:0]  cap_obs_ram_addr;
-  logic [63:0] cap_ref_rdata [4];
-  logic [63:0] cap_obs_rdata [4];
+  logic [3:0][63:0] cap_ref_rdata;
+  logic [3:0][63:0] cap_obs_rdata;
 
   assign source_read = (phase_forward & fft_src_ce) ? 4'(1 << fft_frame[2:1]) : 4'd0;
   assign cap_ref_ram_ce = phase_capture ? cap_ref_ce : source_read;

@@ -1,0 +1,107 @@
+// APB master for the testbench
+
+module orx_apb_master (
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  // Outputs change 1 ns after the pclk edge, so the slave never sees a race
+  localparam real DRIVE_DELAY_NS = 1.0;
+  localparam int  TIMEOUT_CYCLES = 64;
+
+  longint edges;
+  longint end_edge;
+  realtime access_time;
+  int     timeouts;
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    edges = 0;
+    end_edge = 0;
+    access_time = 0;
+    timeouts = 0;
+  end
+
+  always @(posedge pclk)
+    edges <= edges + 1;
+
+  task automatic idle_bus();
+    #(DRIVE_DELAY_NS);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // Run one transfer. done is 0 when an APB reset abandoned it or it timed
+  // out, and end_edge holds the number of pclk edges before pready was seen.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, output bit done);
+    int waited;
+    read_data = '0;
+    error = 1'b0;
+    done = 1'b0;
+
+    // Start the setup phase
+    @(posedge pclk);
+    #(DRIVE_DELAY_NS);
+    if (!presetn)
+      return;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'h0;
+
+    // Enter the access phase
+    @(posedge pclk);
+    if (!presetn) begin
+      idle_bus();
+      return;
+    end
+    access_time = $realtime;
+    #(DRIVE_DELAY_NS);
+    penable = 1'b1;
+
+    // Wait for pready
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        idle_bus();
+        return;
+      end
+      if (pready === 1'b1) begin
+        read_data = prdata;
+        error = pslverr;
+        end_edge = edges;
+        done = 1'b1;
+        idle_bus();
+        return;
+      end
+      waited++;
+      if (waited >= TIMEOUT_CYCLES) begin
+        timeouts++;
+        idle_bus();
+        return;
+      end
+    end
+  endtask
+
+  // Drop a transfer at once, as the master does in its own reset
+  always @(negedge presetn) begin
+    psel = 1'b0;
+    penable = 1'b0;
+  end
+
+endmodule
