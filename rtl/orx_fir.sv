@@ -54,17 +54,6 @@ module orx_fir #(
     end
   end
 
-  // Bypass select
-  logic bypass_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bypass_q <= 1'b0;
-    end else begin
-      bypass_q <= bypass;
-    end
-  end
-
   // Tap sets
   // Each set holds h1 and h2 as written, for read-back, and g = h1 + h2 and q = j (h1 - h2) for the multipliers.
   logic signed [13:0] shadow_h1_re [TAP_PAIRS];
@@ -83,10 +72,15 @@ module orx_fir #(
   logic signed [14:0] active_g_im [TAP_PAIRS];
   logic signed [14:0] active_q_re [TAP_PAIRS];
   logic signed [14:0] active_q_im [TAP_PAIRS];
+  logic signed [14:0] coefficient_g_re [TAP_PAIRS];
+  logic signed [14:0] coefficient_g_im [TAP_PAIRS];
+  logic signed [14:0] coefficient_q_re [TAP_PAIRS];
+  logic signed [14:0] coefficient_q_im [TAP_PAIRS];
 
   for (genvar m = 0; m < TAP_PAIRS; m++) begin : tap_set
     localparam logic signed [13:0] RESET_H1 = (m == CENTER) ? TAP_ONE : 14'sd0;
     localparam logic signed [14:0] RESET_ONE = (m == CENTER) ? COEFFICIENT_ONE : 15'sd0;
+    localparam logic signed [14:0] BYPASS_ONE = (m == 0) ? COEFFICIENT_ONE : 15'sd0;
 
     logic write_h1;
     logic write_h2;
@@ -151,6 +145,33 @@ module orx_fir #(
       end
     end
 
+    // Register the multiplier coefficients
+    // They hold what the active set holds, or under bypass the identity at tap 0, whose output is the newest
+    // sample unchanged. Selecting here keeps the bypass out of the multiply stage.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        coefficient_g_re[m] <= RESET_ONE;
+        coefficient_g_im[m] <= 15'sd0;
+        coefficient_q_re[m] <= 15'sd0;
+        coefficient_q_im[m] <= RESET_ONE;
+      end else if (bypass) begin
+        coefficient_g_re[m] <= BYPASS_ONE;
+        coefficient_g_im[m] <= 15'sd0;
+        coefficient_q_re[m] <= 15'sd0;
+        coefficient_q_im[m] <= BYPASS_ONE;
+      end else if (swap) begin
+        coefficient_g_re[m] <= shadow_g_re[m];
+        coefficient_g_im[m] <= shadow_g_im[m];
+        coefficient_q_re[m] <= shadow_q_re[m];
+        coefficient_q_im[m] <= shadow_q_im[m];
+      end else begin
+        coefficient_g_re[m] <= active_g_re[m];
+        coefficient_g_im[m] <= active_g_im[m];
+        coefficient_q_re[m] <= active_q_re[m];
+        coefficient_q_im[m] <= active_q_im[m];
+      end
+    end
+
     assign shadow_taps[56*m +: 56] = {shadow_h2_im[m], shadow_h2_re[m], shadow_h1_im[m], shadow_h1_re[m]};
     assign active_taps[56*m +: 56] = {active_h2_im[m], active_h2_re[m], active_h1_im[m], active_h1_re[m]};
   end
@@ -182,8 +203,7 @@ module orx_fir #(
 
   // First multiply stage
   // Each coefficient is split into a signed high part and an unsigned low byte, so that a stage holds a 16 x 8
-  // multiply and the next one the sum of the four parts of a g + b q. Bypass forces the identity at tap 0,
-  // whose output is the newest sample unchanged.
+  // multiply and the next one the sum of the four parts of a g + b q.
   logic               product_valid;
   logic signed [22:0] re_a_high [TAP_PAIRS];
   logic signed [23:0] re_a_low [TAP_PAIRS];
@@ -203,8 +223,6 @@ module orx_fir #(
   end
 
   for (genvar m = 0; m < TAP_PAIRS; m++) begin : multiply
-    localparam logic signed [14:0] BYPASS_ONE = (m == 0) ? COEFFICIENT_ONE : 15'sd0;
-
     logic signed [15:0] sample_a;
     logic signed [15:0] sample_b;
     logic signed [14:0] g_re;
@@ -214,10 +232,10 @@ module orx_fir #(
 
     assign sample_a = line[m][15:0];
     assign sample_b = line[m][31:16];
-    assign g_re = bypass_q ? BYPASS_ONE : active_g_re[m];
-    assign g_im = bypass_q ? 15'sd0 : active_g_im[m];
-    assign q_re = bypass_q ? 15'sd0 : active_q_re[m];
-    assign q_im = bypass_q ? BYPASS_ONE : active_q_im[m];
+    assign g_re = coefficient_g_re[m];
+    assign g_im = coefficient_g_im[m];
+    assign q_re = coefficient_q_re[m];
+    assign q_im = coefficient_q_im[m];
 
     always_ff @(posedge clk) begin
       re_a_high[m] <= sample_a * $signed(g_re[14:8]);

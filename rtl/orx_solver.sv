@@ -39,10 +39,10 @@ module orx_solver (
   localparam logic [8:0] LAST_BIN_MACRO = 9'd261;
 
   // Align the sum pass with the target's fetch
-  // The sum pass reads one bin a cycle from slot 3 on, so its last read falls in slot 2, where a bin's
-  // fetch reads. The target enters the fetch stage three reads before the end.
-  localparam logic [2:0] SUM_FIRST_SLOT = 3'd3;
-  localparam logic [7:0] TARGET_FEED_ADDR = 8'd252;
+  // The sum pass reads one bin a cycle from slot 2 on, so its last read falls in slot 1, where a bin's
+  // fetch reads. The target enters the fetch stage two reads before the end.
+  localparam logic [2:0] SUM_FIRST_SLOT = 3'd2;
+  localparam logic [7:0] TARGET_FEED_ADDR = 8'd253;
 
   localparam logic signed [15:0] WEIGHT_ONE = 16'sd8192;
   localparam logic        [12:0] ROUND_BELOW = 13'h0fff;
@@ -95,6 +95,7 @@ module orx_solver (
   logic signed [40:0] s2_im_full;
 
   logic               measure;
+  logic               scale;
   logic               normalize;
   logic signed [17:0] a;
   logic signed [17:0] d;
@@ -168,6 +169,7 @@ module orx_solver (
   logic signed [15:0] rounded_weight;
   logic signed [26:0] rounded_term;
   logic signed [15:0] round_target;
+  logic signed [15:0] round_value;
   logic               round_keep;
   logic [63:0]        word;
 
@@ -265,7 +267,7 @@ module orx_solver (
   end
 
   // Request the correlations
-  // The sum pass reads every bin on consecutive cycles. A bin's fetch reads in slot 2.
+  // The sum pass reads every bin on consecutive cycles. A bin's fetch reads in slot 1.
   always_ff @(posedge gated_clk) begin
     if (rst || abort) begin
       corr_ce <= 1'b0;
@@ -277,7 +279,7 @@ module orx_solver (
       if (summing) begin
         corr_ce <= corr_addr != 8'd255;
       end else begin
-        corr_ce <= slot == 3'd1 && token_fetch == TOKEN_BIN;
+        corr_ce <= slot == 3'd0 && token_fetch == TOKEN_BIN;
       end
       if (corr_ce) begin
         corr_addr <= corr_addr + 8'd1;
@@ -298,7 +300,7 @@ module orx_solver (
 
   // Add the regularization, or sum the fields over the bins
   // The sum pass starts from the same terms as a bin, so its sums already hold LAMBDA and T1 = LAMBDA.
-  assign fetch_load = slot == 3'd5 && token_fetch == TOKEN_BIN;
+  assign fetch_load = slot == 3'd4 && token_fetch == TOKEN_BIN;
   assign fetch_sum = sum_valid[2];
   assign fetch_keep = sum_valid[2] && !sum_first[2];
   assign lambda_full = 41'(lambda);
@@ -323,12 +325,15 @@ module orx_solver (
   assign hold2_im = 4'((17'(target2_im) + 17'sd4096) >>> 13);
 
   // Normalize
-  assign measure = slot == 3'd6 && (token_fetch == TOKEN_BIN || token_fetch == TOKEN_TARGET);
+  // Slot 5 finds the shift, slot 6 shifts and slot 7 adds the hold.
+  assign measure = slot == 3'd5 && (token_fetch == TOKEN_BIN || token_fetch == TOKEN_TARGET);
+  assign scale = slot == 3'd6 && (token_fetch == TOKEN_BIN || token_fetch == TOKEN_TARGET);
   assign normalize = slot == 3'd7 && (token_fetch == TOKEN_BIN || token_fetch == TOKEN_TARGET);
 
   orx_solver_normalize u_normalize (
     .clk        (gated_clk),
     .measure    (measure),
+    .scale      (scale),
     .load       (normalize),
     .a_full     (a_full),
     .d_full     (d_full),
@@ -680,9 +685,16 @@ module orx_solver (
 
   assign round_keep = !regular_round && (round_part[1] == a_not_less_round);
 
+  assign round_value = round_keep ? round_target : rounded_weight;
+
   always_ff @(posedge gated_clk) begin
     if ((round_early || round_late) && !round_terms) begin
-      word[16*round_part +: 16] <= round_keep ? round_target : rounded_weight;
+      case (round_part)
+        2'd0: word[15:0] <= round_value;
+        2'd1: word[31:16] <= round_value;
+        2'd2: word[47:32] <= round_value;
+        default: word[63:48] <= round_value;
+      endcase
     end
   end
 

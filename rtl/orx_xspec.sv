@@ -261,23 +261,35 @@ module orx_xspec (
     operand_b[5] <= mirror_im;
   end
 
-  // Multiply
-  logic signed [33:0] product [8];
+  // Multiply by each half of operand b
+  // operand b is cut into a signed upper 9 bits and an unsigned lower byte, so that the multiply stage holds
+  // two 17 x 9 products and the rounding stage adds the parts with the field's other product.
+  logic signed [25:0] product_high [8];
+  logic signed [24:0] product_low [8];
 
   always_ff @(posedge gated_clk) begin
-    product[0] <= operand_a[0] * operand_b[0];
-    product[1] <= operand_a[1] * operand_b[1];
-    product[2] <= operand_a[2] * operand_b[2];
-    product[3] <= operand_a[3] * operand_b[3];
-    product[4] <= operand_a[0] * operand_b[4];
-    product[5] <= operand_a[1] * operand_b[5];
-    product[6] <= operand_a[0] * operand_b[5];
-    product[7] <= operand_a[1] * operand_b[4];
+    product_high[0] <= operand_a[0] * $signed(operand_b[0][16:8]);
+    product_low[0] <= operand_a[0] * $signed({1'b0, operand_b[0][7:0]});
+    product_high[1] <= operand_a[1] * $signed(operand_b[1][16:8]);
+    product_low[1] <= operand_a[1] * $signed({1'b0, operand_b[1][7:0]});
+    product_high[2] <= operand_a[2] * $signed(operand_b[2][16:8]);
+    product_low[2] <= operand_a[2] * $signed({1'b0, operand_b[2][7:0]});
+    product_high[3] <= operand_a[3] * $signed(operand_b[3][16:8]);
+    product_low[3] <= operand_a[3] * $signed({1'b0, operand_b[3][7:0]});
+    product_high[4] <= operand_a[0] * $signed(operand_b[4][16:8]);
+    product_low[4] <= operand_a[0] * $signed({1'b0, operand_b[4][7:0]});
+    product_high[5] <= operand_a[1] * $signed(operand_b[5][16:8]);
+    product_low[5] <= operand_a[1] * $signed({1'b0, operand_b[5][7:0]});
+    product_high[6] <= operand_a[0] * $signed(operand_b[5][16:8]);
+    product_low[6] <= operand_a[0] * $signed({1'b0, operand_b[5][7:0]});
+    product_high[7] <= operand_a[1] * $signed(operand_b[4][16:8]);
+    product_low[7] <= operand_a[1] * $signed({1'b0, operand_b[4][7:0]});
   end
 
   // Round each field's exact value
   // Field 1 is P- in the power half and Im R1 in the reference half, the only field whose sign differs.
   logic               term_reference;
+  logic signed [34:0] product [8];
   logic signed [34:0] exact [4];
   logic signed [34:0] rounded [4];
   logic        [31:0] term [4];
@@ -285,6 +297,9 @@ module orx_xspec (
   assign term_reference = 1'(count - TERM_START);
 
   always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      product[k] = (35'(product_high[k]) <<< 8) + 35'(product_low[k]);
+    end
     exact[0] = product[0] + product[1];
     exact[1] = term_reference ? product[2] - product[3] : product[2] + product[3];
     exact[2] = product[4] - product[5];
