@@ -14,8 +14,8 @@ Case   Failing case                                      Severity  Fix          
        truncated inverse spreads the zeros into every                                                               ``workload`` (known imbalance corrected to
        tap (a perfect receiver loses 10.8 dB in band).                                                              the model's taps)
 2      A one-sided carrier makes abs(C)^2 = P+ P-, and   serious   Lambda at least one LSB after the bin's shift,   bench ``solver`` (one-sided carrier,
-       rounding can make det negative, so the bin was              added before the shift; a bin with det not       LAMBDA 0 and 1, zero capture),
-       zeroed and the carrier lost.                                positive falls back and is counted.              SINGULAR_BINS read back
+       rounding can make det negative, so the bin was              added before the shift; a bin with det within    LAMBDA 0 and 1, zero capture),
+       zeroed and the carrier lost.                                64 (a + d) of zero falls back and is counted.    SINGULAR_BINS read back
 3      A synchronous reset never reaches flops behind    serious   Every functional gate enable includes its        four-state reset simulation, gate-level
        a closed clock gate, so irq is unknown after                domain's synchronized reset.                     simulation from random starts, bench
        reset.                                                                                                       ``registers`` (every register read in the
