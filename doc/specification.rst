@@ -216,7 +216,8 @@ of the weaker side at its target and solves the stronger side's equation alone:
 
 So the mirror bins of a one-sided carrier keep W1 at its target and still cancel the image, and a bin that
 holds only the wanted signal keeps W2 at its target. A bin with no energy at all is singular too where
-LAMBDA after the shift is small, and then takes the target pair, as the regular solve would.
+LAMBDA after the shift is small, and then takes the target pair, as the regular solve would. With LAMBDA 0
+the hold carries W1t rounded to a whole unit, so such a bin takes that rounded value as W1.
 
 Division
 ~~~~~~~~

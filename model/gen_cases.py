@@ -64,6 +64,7 @@ def imbalanced_receiver(gain, response, amplitude_db, phase_degrees):
 
 KNOWN_RECEIVER = imbalanced_receiver(0.8, {-1: 0.04 + 0.03j, 0: 1.0, 1: -0.06 + 0.02j}, 0.5, 3.0)
 PERFECT_RECEIVER = Receiver({0: 1.0})
+FLAT_RECEIVER = imbalanced_receiver(0.8, {0: 1.0}, 0.5, 3.0)
 
 # Put the real part of the reference on both I and Q, rotated by 135 degrees, so that the summed system is singular
 REAL_RECEIVER = Receiver({0: cmath.exp(0.75j * math.pi) / 2}, {0: cmath.exp(0.75j * math.pi) / 2})
@@ -130,6 +131,7 @@ class CaseSpec:
 
 
 WORKLOAD_BAND = (-0.27, 0.33)
+FULL_BAND = (-0.5, 0.5)
 CASES = [
     CaseSpec("workload", "known receiver on band-limited traffic", 11, "band", WORKLOAD_BAND, KNOWN_RECEIVER,
              5, 1500, 1200),
@@ -141,6 +143,8 @@ CASES = [
              Receiver({0: 1.0}, {0: 0.1}), 2, 100, 400, lam=1),
     CaseSpec("onesided_l0", "as onesided with LAMBDA 0", 14, "framed", (1, 64), Receiver({0: 1.0}, {0: 0.1}),
              2, 100, 400, lam=0),
+    CaseSpec("nodc_l0", "bins 1 to 255 of each frame, flat gain and IQ imbalance, LAMBDA 0", 25, "framed",
+             (1, 255), FLAT_RECEIVER, 4, 700, 900, lam=0),
     CaseSpec("zero", "zero capture, default LAMBDA", 15, "zero", None, PERFECT_RECEIVER, 0, 50, 50,
              ideal_gain=1.0),
     CaseSpec("zero_l0", "zero capture, LAMBDA 0", 15, "zero", None, PERFECT_RECEIVER, 0, 50, 50, lam=0),
@@ -148,6 +152,10 @@ CASES = [
              Receiver({0: 0.5}), 3, 1000, 20, even=True, ideal_gain=2.0),
     CaseSpec("flatneg", "carrier in bins -64 to 64, y = -x", 17, "band", (-0.25, 0.25), Receiver({0: -1.0}),
              -4, 333, 777, ideal_gain=-1.0),
+    CaseSpec("weakgain", "full band, y = x / 5, weights and taps saturate high", 23, "band",
+             FULL_BAND, Receiver({0: 0.2}), 2, 500, 300),
+    CaseSpec("weakneg", "full band, y = -x / 5 one sample early, taps saturate low",
+             24, "band", FULL_BAND, Receiver({-1: -0.2}), -3, 300, 500),
     CaseSpec("singular", "real part of the reference on I and Q at 135 degrees, LAMBDA 0", 22, "band",
              WORKLOAD_BAND, REAL_RECEIVER, 3, 100, 120, lam=0),
     CaseSpec("delay_min", "known receiver at CAPTURE_DELAY -1024", 18, "band", WORKLOAD_BAND, KNOWN_RECEIVER,

@@ -18,6 +18,7 @@ module orx_apb_master (
   localparam int  TIMEOUT_CYCLES = 64;
 
   longint edges;
+  longint setup_edge;
   longint end_edge;
   realtime access_time;
   int     timeouts;
@@ -29,6 +30,7 @@ module orx_apb_master (
     paddr = '0;
     pwdata = '0;
     edges = 0;
+    setup_edge = 0;
     end_edge = 0;
     access_time = 0;
     timeouts = 0;
@@ -44,16 +46,20 @@ module orx_apb_master (
   endtask
 
   // Run one transfer. done is 0 when an APB reset abandoned it or it timed
-  // out, and end_edge holds the number of pclk edges before pready was seen.
+  // out. end_edge - setup_edge is the number of pclk edges from the setup
+  // phase to the edge at which pready was seen. With immediate the setup
+  // phase is driven at once, so that it falls in the cycle under way.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data, output bit error, output bit done);
+                          output logic [31:0] read_data, output bit error, output bit done,
+                          input bit immediate = 1'b0);
     int waited;
     read_data = '0;
     error = 1'b0;
     done = 1'b0;
 
     // Start the setup phase
-    @(posedge pclk);
+    if (!immediate)
+      @(posedge pclk);
     #(DRIVE_DELAY_NS);
     if (!presetn)
       return;
@@ -62,6 +68,7 @@ module orx_apb_master (
     pwrite = write;
     paddr = address;
     pwdata = write ? data : 32'h0;
+    setup_edge = edges;
 
     // Enter the access phase
     @(posedge pclk);

@@ -22,7 +22,6 @@ module orx_stream_checker (
   typedef struct packed {
     logic [31:0] word;
     logic [63:0] cycle;
-    logic        tentative;
     logic        optional;
   } pending_t;
 
@@ -50,6 +49,10 @@ module orx_stream_checker (
   longint      assert_cycle;
   longint      release_cycle;
   longint      first_taken_offset;
+  longint      first_kept_offset;
+  int          assert_slack;
+  int          release_drop;
+  bit          suspended;
 
   // Results
   longint      outputs;
@@ -91,6 +94,10 @@ module orx_stream_checker (
     assert_cycle = 0;
     release_cycle = 0;
     first_taken_offset = -1;
+    first_kept_offset = -1;
+    assert_slack = RESET_ACT_CYCLES;
+    release_drop = RELEASE_DROPPED;
+    suspended = 1'b0;
     outputs = 0;
     saturated_count = 0;
     log_saturation = 1'b0;
@@ -114,6 +121,25 @@ module orx_stream_checker (
     enabled = 1'b1;
   endtask
 
+  // Set how the core reset meets the stream. Through its synchronizer the reset
+  // lets cor_valid stay high for three cycles and drops the samples of the first
+  // two cycles after rst_n rises. In test mode it acts at once.
+  task automatic reset_timing(int slack, int drop);
+    assert_slack = slack;
+    release_drop = drop;
+  endtask
+
+  // Stop judging the stream until resume, while scan shifts the chains
+  task automatic suspend();
+    suspended = 1'b1;
+    for (int k = 0; k < pending.size(); k++)
+      pending[k].optional = 1'b1;
+  endtask
+
+  task automatic resume();
+    suspended = 1'b0;
+  endtask
+
   // Return to the identity taps, as a core reset does
   task automatic restart();
     modes.delete();
@@ -128,6 +154,7 @@ module orx_stream_checker (
     taken = 0;
     resolved = 1'b0;
     first_taken_offset = -1;
+    first_kept_offset = -1;
     saturated_count = 0;
     recent_count = 0;
     buffering = 1'b0;
@@ -344,7 +371,7 @@ module orx_stream_checker (
     logic [31:0] value;
     value = {cor_q, cor_i};
 
-    if (in_reset && t > assert_cycle + 3) begin
+    if (in_reset && t > assert_cycle + assert_slack) begin
       report_error($sformatf("cor_valid high at cycle %0d, %0d cycles into a core reset", t,
                              t - assert_cycle));
       return;
@@ -357,9 +384,8 @@ module orx_stream_checker (
     if ($isunknown(value))
       report_error($sformatf("corrected sample at cycle %0d is unknown (%08h)", t, value));
 
-    // Drop samples that the core may not have taken after its reset
-    while (pending.size() > 0 && pending[0].cycle < t - STREAM_LATENCY
-           && (pending[0].tentative || pending[0].optional))
+    // Drop samples that a core reset cut off in the pipeline
+    while (pending.size() > 0 && pending[0].cycle < t - STREAM_LATENCY && pending[0].optional)
       void'(pending.pop_front());
     if (pending.size() == 0) begin
       report_error($sformatf("corrected sample at cycle %0d has no observation sample", t));
@@ -370,11 +396,11 @@ module orx_stream_checker (
     if (!resolved && !in_reset) begin
       resolved = 1'b1;
       first_taken_offset = longint'(entry.cycle) - release_cycle;
-      if (first_taken_offset <= 2)
-        $display("%t checker: first sample after the core reset taken %0d cycles after rst_n rose",
-                 $realtime, first_taken_offset);
-      for (int k = 0; k < pending.size(); k++)
-        pending[k].tentative = 1'b0;
+      if (first_taken_offset != first_kept_offset)
+        report_error($sformatf("first corrected sample after the core reset is from the sample %0d cycles after rst_n rose, expected %0d",
+                               first_taken_offset, first_kept_offset));
+      $display("%t checker: first sample after the core reset taken %0d cycles after rst_n rose",
+               $realtime, first_taken_offset);
     end
 
     latency = int'(t - longint'(entry.cycle));
@@ -423,28 +449,32 @@ module orx_stream_checker (
       end
 
       // Check the corrected output
-      if ($isunknown(cor_valid) && !(in_reset && t <= assert_cycle + 3))
+      if (suspended)
+        ;
+      else if ($isunknown(cor_valid) && !(in_reset && t <= assert_cycle + assert_slack))
         report_error($sformatf("cor_valid unknown at cycle %0d", t));
       else if (cor_valid === 1'b1)
         take_output(t);
 
       // Report samples that never came out
       while (pending.size() > 0 && longint'(pending[0].cycle) + STREAM_LATENCY + LOST_SLACK < t) begin
-        if (!pending[0].tentative && !pending[0].optional)
+        if (!pending[0].optional)
           report_error($sformatf("observation sample of cycle %0d never reached cor_i",
                                  pending[0].cycle));
         void'(pending.pop_front());
       end
 
-      // Record the observation sample
-      if (!in_reset && obs_valid === 1'b1) begin
+      // Record the observation sample. The samples of the first cycles after a
+      // core reset are dropped, and the next one is sample 0.
+      if (!in_reset && !suspended && obs_valid === 1'b1 && t >= release_cycle + release_drop) begin
         pending_t entry;
         entry.word = {obs_q, obs_i};
         entry.cycle = t;
-        entry.tentative = !resolved && (t <= release_cycle + 2);
         entry.optional = 1'b0;
         pending.push_back(entry);
-      end else if (!in_reset && $isunknown(obs_valid)) begin
+        if (first_kept_offset < 0)
+          first_kept_offset = t - release_cycle;
+      end else if (!in_reset && !suspended && $isunknown(obs_valid)) begin
         report_error($sformatf("obs_valid unknown at cycle %0d", t));
       end
     end

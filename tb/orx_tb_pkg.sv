@@ -56,6 +56,8 @@ package orx_tb_pkg;
   // Stream and update figures
   localparam int MAX_TAP_PAIRS    = 8;
   localparam int STREAM_LATENCY   = 8;
+  localparam int RESET_ACT_CYCLES = 3;
+  localparam int RELEASE_DROPPED  = 2;
   localparam int CAPTURE_SAMPLES  = 2048;
   localparam int UPDATE_LIMIT     = 48000;
   localparam int RATIO_NUMERATOR   = 98304;

@@ -170,9 +170,10 @@ module teaberry_orx_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Control outputs are never unknown once the first reset has acted
+  // Control outputs are never unknown once the first reset has acted. In test
+  // mode the scan outputs carry the chains, so only func mode is checked.
   always @(posedge clk) begin
-    if (x_check) begin
+    if (x_check && test_mode === 1'b0) begin
       if ($isunknown(scan_out))
         report_error($sformatf("scan_out unknown (%b)", scan_out));
       else if (scan_out !== 8'h00)
@@ -233,8 +234,9 @@ module teaberry_orx_tb;
     // APB access
 
     task automatic access(bit write, logic [11:0] address, logic [31:0] data,
-                          output logic [31:0] read_data, output bit error, output bit done);
-      apb.transfer(write, address, data, read_data, error, done);
+                          output logic [31:0] read_data, output bit error, output bit done,
+                          input bit immediate = 1'b0);
+      apb.transfer(write, address, data, read_data, error, done, immediate);
     endtask
 
     task automatic rd(logic [11:0] address, output logic [31:0] data);
@@ -512,8 +514,9 @@ module teaberry_orx_tb;
       presetn = 1'b1;
     endtask
 
-    // Read a register straight after a core reset ends. Transfers may end with
-    // pslverr until the APB half sees the core-in-reset flag clear.
+    // Read a register straight after a core reset ends, the first setup phase in
+    // the pclk cycle under way. Transfers may end with pslverr until the APB half
+    // sees the core-in-reset flag clear.
     task automatic first_read_after_core_reset(logic [11:0] address, logic [31:0] expected,
                                                string what, bit compare = 1'b1);
       logic [31:0] data;
@@ -522,7 +525,7 @@ module teaberry_orx_tb;
       longint      ended;
       release_edge = apb.edges;
       for (int attempt = 0; attempt < 8; attempt++) begin
-        apb.transfer(1'b0, address, 32'h0, data, error, done);
+        apb.transfer(1'b0, address, 32'h0, data, error, done, attempt == 0);
         ended = apb.end_edge - release_edge + 1;
         if (!done) begin
           report_error($sformatf("%s: first read of %03h did not end", what, address));
@@ -912,8 +915,8 @@ module teaberry_orx_tb;
         "both_resets":   return 200000;
         "swaps":         return 250000;
         "capture_delay": return 250000;
-        "solver":        return 500000;
-        "flatgain":      return 250000;
+        "solver":        return 600000;
+        "flatgain":      return 400000;
         "random":        return 400000;
         default:         return 150000;
       endcase
@@ -1219,6 +1222,14 @@ module teaberry_orx_tb;
       end
       wr(REG_TAP_CENTER, 32'hFFFF_FFFF);
       expect_read(REG_TAP_CENTER, 32'(tap_pairs - 1), "TAP_CENTER all ones");
+
+      // Check that the clamp takes bits [2:0] alone
+      for (int value = 0; value < 8; value++) begin
+        data = ($urandom() & 32'hFFFF_FFF8) | 32'h0000_0008 | 32'(value);
+        wr(REG_TAP_CENTER, data);
+        expect_read(REG_TAP_CENTER, 32'(value < tap_pairs ? value : tap_pairs - 1),
+                    $sformatf("TAP_CENTER after a write of %08h", data));
+      end
       wr(REG_TAP_CENTER, 32'(reset_center));
 
       // Byte address bits 1 and 0 are ignored
@@ -1619,6 +1630,9 @@ module teaberry_orx_tb;
       taken = monitor.taken;
       note($sformatf("%0d samples taken after the core reset, the first %0d cycles after rst_n rose", taken,
                      monitor.first_taken_offset));
+      if (monitor.first_taken_offset != RELEASE_DROPPED)
+        report_error($sformatf("first sample after the core reset taken %0d cycles after rst_n rose, expected %0d",
+                               monitor.first_taken_offset, RELEASE_DROPPED));
       expect_reset_values("after the core reset");
       rd(REG_STATUS, status);
       if (status !== 32'h0)
@@ -1653,7 +1667,127 @@ module teaberry_orx_tb;
                                     $sformatf("core reset %0d cycles into a write", offset));
         expect_read(REG_CTRL, 32'h0, "CTRL after the core reset");
       end
+      test_mode_resets();
       stop_streams();
+    endtask
+
+    // Measure the pclk edges from the setup phase to pready of a read
+    task automatic timed_read(logic [11:0] address, logic [31:0] expected, string what, bit immediate,
+                              output longint edges);
+      logic [31:0] data;
+      bit          error;
+      bit          done;
+      edges = -1;
+      apb.transfer(1'b0, address, 32'h0, data, error, done, immediate);
+      if (!done || error || data !== expected) begin
+        report_error($sformatf("%s: read of %03h done %b pslverr %b data %08h, expected %08h", what, address,
+                               done, error, data, expected));
+        return;
+      end
+      edges = apb.end_edge - apb.setup_edge;
+    endtask
+
+    // Check the resets in test mode, where rst_n and presetn bypass their
+    // synchronizers and act at the first edge of their clock, and a scan shift
+    // in idle that both resets then end. The shift itself is not judged, because
+    // on a netlist with stitched chains it moves every flop.
+    task automatic test_mode_resets();
+      longint steady;
+      longint edges;
+      logic [31:0] id;
+
+      // Check that a core reset acts at the first clk edge
+      note("core reset in test mode");
+      id = {PART_NUMBER, REVISION, 8'(tap_pairs)};
+      stream_random(PATTERN_FULL, 100, PATTERN_FULL, 100);
+      wr(REG_LAMBDA, 32'h0000_1234);
+      wr(REG_CTRL, CTRL_AUTO_UPDATE);
+      test_mode = 1'b1;
+      monitor.reset_timing(0, 0);
+      wait_clk(2 * STREAM_LATENCY);
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      if (cor_valid !== 1'b1)
+        report_error($sformatf("cor_valid %b before the core reset in test mode, with valid in every cycle",
+                               cor_valid));
+      rst_n = 1'b0;
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      if (cor_valid !== 1'b0)
+        report_error($sformatf("cor_valid %b after the first clk edge of a core reset in test mode", cor_valid));
+      repeat (33) @(posedge clk);
+      #(CLK_DRIVE_NS);
+      rst_n = 1'b1;
+      swap_count = 0;
+      shadow_mirror = identity_taps(reset_center);
+      active_mirror = identity_taps(reset_center);
+
+      // Check that the sample in the first cycle after rst_n rises is sample 0
+      first_read_after_core_reset(REG_LAMBDA, LAMBDA_RESET, "core reset in test mode");
+      expect_read(REG_CTRL, 32'h0, "CTRL after the core reset in test mode");
+      wait_clk(2 * STREAM_LATENCY);
+      note($sformatf("first sample after the core reset in test mode taken %0d cycles after rst_n rose",
+                     monitor.first_taken_offset));
+      if (monitor.first_taken_offset != 0)
+        report_error($sformatf("first sample after the core reset in test mode taken %0d cycles after rst_n rose, expected 0",
+                               monitor.first_taken_offset));
+
+      // Check that a read set up in the first pclk cycle after an APB reset takes
+      // no longer than any other
+      note("APB reset in test mode");
+      wr(REG_LAMBDA, 32'h0000_4321);
+      steady = 0;
+      for (int k = 0; k < 4; k++) begin
+        timed_read(REG_ID, id, "read before the APB reset in test mode", 1'b0, edges);
+        if (edges > steady)
+          steady = edges;
+      end
+      @(posedge pclk);
+      #0.1;
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #0.1;
+      presetn = 1'b1;
+      timed_read(REG_ID, id, "first read after the APB reset in test mode", 1'b1, edges);
+      note($sformatf("reads take %0d pclk edges, the first after the APB reset %0d", steady, edges));
+      if (edges > steady)
+        report_error($sformatf("first read after the APB reset in test mode took %0d pclk edges, others %0d",
+                               edges, steady));
+      expect_read(REG_LAMBDA, 32'h0000_4321, "LAMBDA after the APB reset in test mode");
+
+      // Shift the chains in idle, then end the shift with both resets
+      note("scan shift in idle, then both resets in test mode");
+      stream_random(PATTERN_OFF, 0, PATTERN_OFF, 0);
+      wait_clk(2 * STREAM_LATENCY);
+      monitor.suspend();
+      scan_en = 1'b1;
+      wait_pclk(2);
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      scan_en = 1'b0;
+      wait_clk(4);
+      monitor.resume();
+      wait_pclk(3);
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      swap_count = 0;
+      shadow_mirror = identity_taps(reset_center);
+      active_mirror = identity_taps(reset_center);
+      first_read_after_core_reset(REG_ID, id, "both resets in test mode");
+      expect_reset_values("after scan shift and both resets in test mode");
+
+      // Return to func mode
+      wait_clk(4);
+      test_mode = 1'b0;
+      monitor.reset_timing(RESET_ACT_CYCLES, RELEASE_DROPPED);
+      stream_random(PATTERN_RANDOM, 90, PATTERN_RANDOM, 90);
+      wait_clk(200);
     endtask
 
     // ------------------------------------------------------------------
@@ -1715,7 +1849,10 @@ module teaberry_orx_tb;
       // APB reset alone mid-traffic, then an access in the first cycle after it
       note("APB reset of 3 pclk cycles in the capture phase");
       apb_reset(30.0);
-      rd(REG_STATUS, status);
+      access(1'b0, REG_STATUS, 32'h0, status, error, done, 1'b1);
+      if (!done || error)
+        report_error($sformatf("read in the first pclk cycle after the APB reset: done %b pslverr %b", done,
+                               error));
       if (phase_of(status) != PHASE_CAPTURE)
         report_error($sformatf("STATUS %08h after the APB reset in the capture phase", status));
       expect_core_registers(control, lambda, "after the APB reset");
@@ -1734,7 +1871,7 @@ module teaberry_orx_tb;
         transfer_with_apb_reset(1'b1, REG_LAMBDA, 32'h300 + offset, offset, 30.0, data, error, done);
         if (done && error)
           report_error($sformatf("write %0d cycles before an APB reset ended with pslverr", offset));
-        access(1'b0, REG_LAMBDA, 32'h0, data, error, done);
+        access(1'b0, REG_LAMBDA, 32'h0, data, error, done, 1'b1);
         if (!done || error)
           report_error($sformatf("first read after an APB reset: done %b pslverr %b", done, error));
         else if (data !== lambda && data !== 32'h300 + offset)
@@ -2000,6 +2137,7 @@ module teaberry_orx_tb;
       bit     ok;
       run_case("onesided", PATTERN_FULL, 100, PATTERN_FULL, 100, 0, update_cycles, ok);
       run_case("onesided_l0", PATTERN_RANDOM, 95, PATTERN_FULL, 100, 0, update_cycles, ok);
+      run_case("nodc_l0", PATTERN_BURST, 87, PATTERN_FULL, 100, 0, update_cycles, ok);
       run_case("zero", PATTERN_FULL, 100, PATTERN_RANDOM, 95, 0, update_cycles, ok);
       run_case("zero_l0", PATTERN_FULL, 100, PATTERN_FULL, 100, 0, update_cycles, ok);
       run_case("singular", PATTERN_RANDOM, 95, PATTERN_RANDOM, 95, 0, update_cycles, ok);
@@ -2054,6 +2192,10 @@ module teaberry_orx_tb;
       bit     ok;
       run_case("flatgain", PATTERN_BURST, 87, PATTERN_FULL, 100, 0, update_cycles, ok);
       run_case("flatneg", PATTERN_FULL, 100, PATTERN_BURST, 87, 0, update_cycles, ok);
+
+      // Drive the weights and taps to their limits
+      run_case("weakgain", PATTERN_RANDOM, 90, PATTERN_RATIO, 87, 0, update_cycles, ok);
+      run_case("weakneg", PATTERN_RATIO, 87, PATTERN_RANDOM, 85, 0, update_cycles, ok);
     endtask
 
     // ------------------------------------------------------------------
