@@ -18,6 +18,7 @@ cell_libs = $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.l
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
 SYNTH_LIBS = $(call cell_libs,SS,$(SYNTH_THRESHOLDS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SRAM_LIBS)
 SLOW_LIBS = $(call cell_libs,SS,$(LAYOUT_THRESHOLDS)) $(SRAM_LIBS)
+FAST_LIBS = $(call cell_libs,FF,$(LAYOUT_THRESHOLDS)) $(SRAM_LIBS)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(LAYOUT_THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
@@ -71,6 +72,45 @@ define run_place
 	  $(call run_layout_script,$(PROJECT)/flow/report_place.tcl,$(1)/logs/report_place.log)
 endef
 
+# Clock tree stage, with timing repair in its hook
+# $(1) is the stage's folder, $(2) the placement's folder.
+define run_cts
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(2)/results/3_place.odb $(2)/results/3_place.sdc $(1)/results/
+	$(call orfs,$(1)) do-cts
+	STAGE_DB=$(1)/results/4_cts.odb STAGE_DEF=$(1)/$(TOP).def \
+	  $(call run_layout_script,$(PROJECT)/flow/write_def.tcl,$(1)/logs/write_def.log)
+endef
+
+# Global route stage, with repair on the global routes
+# $(1) is the stage's folder, $(2) the clock tree's folder.
+define run_grt
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(2)/results/4_cts.odb $(2)/results/4_cts.sdc $(1)/results/
+	$(call orfs,$(1)) do-5_1_grt
+endef
+
+# Detailed route stage, with antenna repair and fill cells
+# $(1) is the stage's folder, $(2) the global route's folder.
+define run_route
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(2)/results/5_1_grt.odb $(2)/results/5_1_grt.sdc $(1)/results/
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+# Final stage: the flow's report, the DEF, the merged GDS and timing on extracted parasitics at each corner
+# $(1) is the stage's folder, $(2) the detailed route's folder.
+define run_final
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(2)/results/5_route.odb $(2)/results/5_route.sdc $(1)/results/
+	$(call orfs,$(1)) do-finish do-gds
+	cp $(1)/results/6_final.def $(1)/$(TOP).def
+	cp $(1)/results/6_final.gds $(1)/$(TOP).gds
+	STAGE_DB=$(1)/results/6_final.odb STAGE_SDC=$(FLOW_SDC) STAGE_REPORTS=$(1)/reports STAGE_SPEF=$(1)/$(TOP) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(call run_layout_script,$(PROJECT)/flow/final_report.tcl,$(1)/logs/final_report.log)
+endef
+
 # Power-grid analysis of the floorplan
 define run_grid_analysis
 	mkdir -p $(1)
@@ -88,6 +128,24 @@ define run_picture
 	STAGE_DEF=$(2)/$(TOP).def STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_IMAGES=$(1) \
 	  $(call run_picture_script,$(PROJECT)/flow/picture.tcl,$(1)/picture.log)
 endef
+
+# Clock report of the final layout at one corner
+# $(1) is the report folder, $(2) the database, $(3) the corner (slow or fast) and $(4) its libraries; a fifth
+# argument names the parasitics, without which placement estimates are used.
+clock_report = STAGE_DB=$(2) STAGE_CORNER=$(3) STAGE_LIBS="$(4)" STAGE_SDC=$(FLOW_SDC) STAGE_REPORTS=$(1) \
+  STAGE_RC=$(PLATFORM_DIR)/setRC.tcl $(if $(5),STAGE_SPEF=$(5)) \
+  $(call run_layout_script,$(PROJECT)/flow/clock_report.tcl,$(1)/clock_report_$(3).log)
+
+# Physical report of the final layout
+# $(1) is the report folder, $(2) the database.
+physical_report = STAGE_DB=$(2) STAGE_REPORTS=$(1) $(call run_layout_script,$(PROJECT)/flow/physical_report.tcl,$(1)/physical_report.log)
+
+# Bad input for a report: $(1) is the generator, $(2) the database it reads and $(3) the one it writes
+make_bad_layout = STAGE_DB=$(2) BAD_DB=$(3) $(call run_layout_script,$(1),$(dir $(3))make_bad.log)
+
+# Bump feed points of the drop analysis
+# $(1) is the database, $(2) the file written.
+bump_sources = STAGE_DB=$(1) SOURCES_FILE=$(2) $(call run_layout_script,$(PROJECT)/flow/bump_sources.tcl,$(dir $(2))bump_sources.log)
 
 # Floorplan check
 # $(1) is the folder of its log, $(2) the DEF and $(3) the flow settings.
@@ -114,3 +172,11 @@ define run_equivalence
 	  $(PROJECT)/tools/eqcheck.yaml.in > $(1)/job.yaml
 	cd $(1) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
 endef
+
+# Check that the tools are installed
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "tools-present: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tools-present: gatesyn, laypnr, eqcheck and poppy found"
