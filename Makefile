@@ -23,6 +23,11 @@ include tools/flow.mk
 SYNTH_DIR = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+GRT_DIR = $(BUILD)/grt
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+REPORT_DIR = $(BUILD)/reports
 GRID_DIR = $(BUILD)/grid
 PICTURE_DIR = $(BUILD)/picture
 CHECK_DIR = $(BUILD)/check_floorplan
@@ -38,8 +43,14 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/config.mk flow/librari
   flow/pdn.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
 PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) flow/config.mk flow/pins.tcl \
   flow/scan_stitch.tcl flow/report_place.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
+CTS_INPUTS = $(PLACE_DIR)/results/3_place.odb $(PLACE_DIR)/results/3_place.sdc $(FLOW_SDC) flow/config.mk flow/cts_prepare.tcl \
+  flow/cts_finish.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
+GRT_INPUTS = $(CTS_DIR)/results/4_cts.odb $(CTS_DIR)/results/4_cts.sdc flow/config.mk flow/route_layers.tcl tools/flow.mk THREADS=$(THREADS)
+ROUTE_INPUTS = $(GRT_DIR)/results/5_1_grt.odb $(GRT_DIR)/results/5_1_grt.sdc flow/config.mk tools/flow.mk THREADS=$(THREADS)
+FINAL_INPUTS = $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(FLOW_SDC) flow/config.mk flow/upper_layers_rc.tcl \
+  flow/final_report.tcl tools/flow.mk THREADS=$(THREADS)
 
-.PHONY: all synth floorplan place grid picture flow-checks flow-checks-fails early equivalence check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff power-sources clock-report clock-report-fails physical-report physical-report-fails grid picture flow-checks flow-checks-fails early equivalence check-floorplan check-floorplan-fails clean FORCE
 all: place
 
 # Synthesis
@@ -65,6 +76,82 @@ $(PLACE_DIR).sha256: FORCE | $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	@$(STAMP) $@ $(PLACE_INPUTS)
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR).sha256
 	$(call run_place,$(PLACE_DIR),$(FLOORPLAN_DIR))
+
+# Clock tree, hold and setup repair
+cts: $(CTS_DIR)/$(TOP).def
+$(CTS_DIR).sha256: FORCE | $(PLACE_DIR)/$(TOP).def
+	@$(STAMP) $@ $(CTS_INPUTS)
+$(CTS_DIR)/$(TOP).def: $(CTS_DIR).sha256
+	$(call run_cts,$(CTS_DIR),$(PLACE_DIR))
+
+# Global route, judged for overflow before detailed routing
+grt: $(GRT_DIR)/results/5_1_grt.odb
+$(GRT_DIR).sha256: FORCE | $(CTS_DIR)/$(TOP).def
+	@$(STAMP) $@ $(GRT_INPUTS)
+$(GRT_DIR)/results/5_1_grt.odb: $(GRT_DIR).sha256
+	$(call run_grt,$(GRT_DIR),$(CTS_DIR))
+
+# Detailed route and fill cells
+route: $(ROUTE_DIR)/results/5_route.odb
+$(ROUTE_DIR).sha256: FORCE | $(GRT_DIR)/results/5_1_grt.odb
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+$(ROUTE_DIR)/results/5_route.odb: $(ROUTE_DIR).sha256
+	$(call run_route,$(ROUTE_DIR),$(GRT_DIR))
+
+# Final DEF, GDS and timing at both corners
+final: $(FINAL_DIR)/$(TOP).gds
+$(FINAL_DIR).sha256: FORCE | $(ROUTE_DIR)/results/5_route.odb
+	@$(STAMP) $@ $(FINAL_INPUTS)
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR).sha256
+	$(call run_final,$(FINAL_DIR),$(ROUTE_DIR))
+
+# Clock tree at SS and FF: insertion, skew and the arrival at each SRAM
+clock-report: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(REPORT_DIR)
+	$(call clock_report,$(REPORT_DIR),$(FINAL_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(FINAL_DIR)/$(TOP).spef)
+	$(call clock_report,$(REPORT_DIR),$(FINAL_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(FINAL_DIR)/$(TOP).spef)
+
+# The report must fail on a layout with one SRAM clocked from the clock port
+clock-report-fails: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(REPORT_DIR)/bad_clock
+	$(call make_bad_layout,$(PROJECT)/tests/clock/make_bad.tcl,$(FINAL_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_clock/bad.odb)
+	if $(call clock_report,$(REPORT_DIR)/bad_clock,$(REPORT_DIR)/bad_clock/bad.odb,slow,$(SLOW_LIBS)); then \
+	  echo "clock-report-fails: the report passed a bad layout"; exit 1; \
+	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
+
+# Hold-buffer area, SLVT share, utilization and pin sides
+physical-report: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(REPORT_DIR)
+	$(call physical_report,$(REPORT_DIR),$(FINAL_DIR)/results/6_final.odb)
+
+# The report must fail on a layout turned to SLVT with an output pin on the wrong edge
+physical-report-fails: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(REPORT_DIR)/bad_physical
+	$(call make_bad_layout,$(PROJECT)/tests/physical/make_bad.tcl,$(FINAL_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_physical/bad.odb)
+	if $(call physical_report,$(REPORT_DIR)/bad_physical,$(REPORT_DIR)/bad_physical/bad.odb); then \
+	  echo "physical-report-fails: the report passed a bad layout"; exit 1; \
+	else echo "physical-report-fails: the report failed on the bad layout, as it must"; fi
+
+# Bump feed points for sign-off's drop analysis, from the floorplan's grid
+power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
+	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
+
+# Sign-off
+# The layout is rebuilt where its inputs changed, then the sign-off command and the project's own checks run.
+# Every check runs, and the target fails where any fails or the verdict is not SIGNOFF PASS.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
+OWN_CHECKS = clock-report physical-report scan-shift four-state
+signoff: $(FINAL_DIR)/$(TOP).gds
+	mkdir -p $(REPORT_DIR)
+	failed=""; \
+	$(call bump_sources,$(FLOORPLAN_DIR)/results/2_floorplan.odb,$(REPORT_DIR)/$(TOP).power.toml) >/dev/null; \
+	cmp -s $(REPORT_DIR)/$(TOP).power.toml signoff/$(TOP).power.toml || failed="$$failed power-sources"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_DIR) 2>&1 | tee $(REPORT_DIR)/signoff.log || true; \
+	tail -1 $(REPORT_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS and every own check passed"
 
 # Static IR drop of the floorplan's grid
 grid: $(GRID_DIR)/ir_drop.txt
@@ -117,6 +204,91 @@ early: $(PLACE_DIR)/$(TOP).def
 equivalence: $(PLACE_DIR)/$(TOP).def
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(PLACE_DIR),$(SYNTH_DIR)/stages)
 
+# Netlist simulations
+include tools/sim.mk
+CELL_MODELS = $(BUILD)/sim_models/cells.v
+SCAN_DIR = $(BUILD)/scan_shift
+FOUR_STATE_DIR = $(BUILD)/four_state
+
+# Layout whose netlist is simulated, place or final
+SIM_STAGE ?= place
+sim_target_place = $(PLACE_DIR)/$(TOP).def
+sim_db_place = $(PLACE_DIR)/results/3_place.odb
+sim_target_final = $(FINAL_DIR)/$(TOP).gds
+sim_db_final = $(FINAL_DIR)/results/6_final.odb
+SIM_NETLIST = $(BUILD)/sim_netlist/$(SIM_STAGE)/$(TOP).v
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails
+
+# Netlist of the layout, with its stitched chains
+$(SIM_NETLIST): $(sim_target_$(SIM_STAGE))
+	mkdir -p $(dir $@)
+	STAGE_DB=$(sim_db_$(SIM_STAGE)) STAGE_NETLIST=$@ \
+	  $(call run_layout_script,$(PROJECT)/scripts/scan_shift/write_netlist.tcl,$(dir $@)write_netlist.log)
+
+# Kit cell models under the names of every threshold voltage
+$(CELL_MODELS): scripts/scan_shift/cell_models.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/scan_shift/cell_models.py $(STDCELL_MODELS) $@
+
+# Trace of the chains in a netlist
+# $(1) is the netlist and $(2) the folder of the chain report and of the bench's settings.
+trace_chains = $(PYTHON) scripts/scan_shift/trace_chains.py $(1) --models $(CELL_MODELS) $(SRAM_MODELS) \
+  --report $(2)/chains.txt --plusargs $(2)/chains.args
+
+# Files of the shift bench, for the netlist $(1) and the settings $(2)
+scan_shift_files = -f $(2) scripts/scan_shift/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODELS) $(1)
+
+# Scan shift through every chain of the stitched netlist
+scan-shift: $(SIM_NETLIST) $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	$(call trace_chains,$(SIM_NETLIST),$(SCAN_DIR))
+	$(call simulate,$(SCAN_DIR),scan_shift_tb,$(call scan_shift_files,$(SIM_NETLIST),$(SCAN_DIR)/chains.args))
+	grep -q "^scan_shift: PASS" $(SCAN_DIR)/sim.log
+
+# A broken copy of the netlist must fail the trace and, with the good chains' settings, the shift
+# $(1) is the fault that scripts/scan_shift/break_chain.py puts in.
+define scan_shift_broken
+	mkdir -p $(SCAN_DIR)/$(1)
+	$(PYTHON) scripts/scan_shift/break_chain.py $(SIM_NETLIST) $(SCAN_DIR)/chains.txt $(1) $(SCAN_DIR)/$(1)/$(TOP).v
+	if $(call trace_chains,$(SCAN_DIR)/$(1)/$(TOP).v,$(SCAN_DIR)/$(1)) > $(SCAN_DIR)/$(1)/trace.log; then \
+	  cat $(SCAN_DIR)/$(1)/trace.log; echo "scan-shift-fails: the trace passed the $(1) netlist"; exit 1; fi
+	grep "trace_chains: error" $(SCAN_DIR)/$(1)/trace.log
+	if $(call simulate,$(SCAN_DIR)/$(1),scan_shift_tb,$(call scan_shift_files,$(SCAN_DIR)/$(1)/$(TOP).v,$(SCAN_DIR)/chains.args)); then \
+	  echo "scan-shift-fails: the shift passed the $(1) netlist"; exit 1; fi
+	grep -q "^scan_shift: FAIL" $(SCAN_DIR)/$(1)/sim.log
+	echo "scan-shift-fails: the trace and the shift failed on the $(1) netlist, as they must"
+endef
+
+# The check must fail on a chain that skips a flop and on two chains that swap flops of different clocks
+scan-shift-fails: scan-shift
+	$(call scan_shift_broken,cut)
+	$(call scan_shift_broken,swap)
+
+# Files of the four-state bench around the design files $(1)
+four_state_files = scripts/four_state/four_state_tb.sv $(CELL_MODELS) $(SRAM_MODELS) $(1)
+
+# Four-state reset check of the RTL and of the stitched netlist
+four-state: $(SIM_NETLIST) $(CELL_MODELS)
+	mkdir -p $(FOUR_STATE_DIR)/rtl $(FOUR_STATE_DIR)/netlist
+	$(call simulate,$(FOUR_STATE_DIR)/rtl,four_state_tb,$(call four_state_files,$(RTL_FILES)))
+	grep -q "^four_state: PASS" $(FOUR_STATE_DIR)/rtl/sim.log
+	$(call simulate,$(FOUR_STATE_DIR)/netlist,four_state_tb,$(call four_state_files,$(SIM_NETLIST)))
+	grep -q "^four_state: PASS" $(FOUR_STATE_DIR)/netlist/sim.log
+
+# The check must fail on a copy of the RTL in which IRQ_STATUS has no reset
+four-state-fails: $(CELL_MODELS)
+	rm -rf $(FOUR_STATE_DIR)/bad && mkdir -p $(FOUR_STATE_DIR)/bad
+	cp --parents $(RTL_FILES) $(FOUR_STATE_DIR)/bad/
+	grep -q "^      irq_status <= 4'd0;$$" rtl/orx_regs_core.sv
+	sed -i "/^      irq_status <= 4'd0;$$/d" $(FOUR_STATE_DIR)/bad/rtl/orx_regs_core.sv
+	if $(call simulate,$(FOUR_STATE_DIR)/bad,four_state_tb,$(call four_state_files,$(addprefix $(FOUR_STATE_DIR)/bad/,$(RTL_FILES)))); then \
+	  echo "four-state-fails: the check passed RTL without the IRQ_STATUS reset"; exit 1; fi
+	grep -q "^four_state: FAIL" $(FOUR_STATE_DIR)/bad/sim.log
+	echo "four-state-fails: the check failed on RTL without the IRQ_STATUS reset, as it must"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GRID_DIR) $(PICTURE_DIR) $(CHECK_DIR) $(FLOW_CHECK_DIR) $(EARLY_DIR) $(BUILD)/equivalence
+	rm -rf $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(REPORT_DIR) $(SIGNOFF_DIR)
 	rm -f $(SYNTH_DIR).sha256 $(FLOORPLAN_DIR).sha256 $(PLACE_DIR).sha256 $(GRID_DIR).sha256 $(PICTURE_DIR).sha256
+	rm -f $(CTS_DIR).sha256 $(GRT_DIR).sha256 $(ROUTE_DIR).sha256 $(FINAL_DIR).sha256

@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Upper straps
 # VDD and VSS alternate on M7 to M9, so that a 16 um pad covers straps of its own net wherever it lies.
 # M9 is thin, so the mesh takes the widest straps that M8 and M9 allow, at 8.1 um a net.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.05 -pitch 8.1 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.05 -pitch 8.1 -offset 1.0
 

@@ -2,15 +2,22 @@ Flow runs
 =========
 
 One row for each flow run that decided something; its record, in this folder, tells the cause, the change and
-what stayed unchecked. Timing is at SS with ideal clocks, 5% OCV, 27 ps setup and 8 ps hold uncertainty, from the
+what stayed unchecked. Timing has 5% OCV, 27 ps setup and 8 ps hold uncertainty, from the
 flow's own constraints. Area is the standard-cell area without taps; the SRAMs add 10,629 um2.
 
-=========================  ==============  ========  ========  =========  ========  =====  ==========
-Record                     Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-=========================  ==============  ========  ========  =========  ========  =====  ==========
-``place_first.rst``        placement       +0.8      0.0       +14.3      0.0997    n/a    7,671
-``grid_floorplan.rst``     floorplan       n/a       n/a       n/a        n/a       n/a    n/a
-``constraints_early.rst``  placement       n/a       n/a       n/a        n/a       n/a    n/a
-=========================  ==============  ========  ========  =========  ========  =====  ==========
+============================  ==============  ========  ========  =========  ========  =====  ==========
+Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+============================  ==============  ========  ========  =========  ========  =====  ==========
+``place_first.rst``           placement       +0.8      0.0       +14.3      0.0997    n/a    7,671
+``grid_floorplan.rst``        floorplan       n/a       n/a       n/a        n/a       n/a    n/a
+``constraints_early.rst``     placement       n/a       n/a       n/a        n/a       n/a    n/a
+``route_first.rst``           sign-off        +19.9     0.0       +5.5       0         0      8,198
+``clock_sram_buffers.rst``    sign-off        +14.8     0.0       +4.0       0         0      8,396
+``clock_sram_buffers.rst``    final layout    +24.0     0.0       +6.5       0         0      8,346
+``signoff_clean.rst``         sign-off        +24.0     0.0       +6.5       0         0      8,346
+============================  ==============  ========  ========  =========  ========  =====  ==========
 
-Overflow is the global placer's final density overflow. No run has reached routing yet, so there is no DRC count.
+For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
+router's overflow in tracks after its last round, and DRC is the detailed router's violation count. Placed runs
+are timed at SS with ideal clocks. Routed runs give setup at SS and hold at the worse of SS and FF on extracted
+parasitics with propagated clocks (``flow/final_report.tcl``).

@@ -1,10 +1,14 @@
-include = "signoff/teaberry_orx.limits.toml"
+include = ["signoff/teaberry_orx.limits.toml", "signoff/teaberry_orx.power.toml"]
 design = "design.json"
 
+# build folder; a run on another folder gives -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/teaberry_orx.v"
-def = "build/final/teaberry_orx.def"
-gds = "build/final/teaberry_orx.gds"
+synth = "$build/synth/teaberry_orx.v"
+def = "$build/final/teaberry_orx.def"
+gds = "$build/final/teaberry_orx.gds"
 
 # macros with the project's own models, which replace a word on write
 [[macro]]
@@ -34,3 +38,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; scan_out is tied low in the RTL"
+
+# coverage
+[[coverage.exclude]]
+module = "orx_sequencer"
+text = ["assign update_count_next = (update_count == 16'hFFFF) ? update_count : update_count + 16'd1;"]
+reason = "an update runs a fixed schedule of about 25,750 cycles and the count restarts with each update, so no input brings it to 65,535; the saturation only guards the register's width"
+
+# clock-domain crossings, all in the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.request", "u_regs.u_core.acknowledge", "u_regs.u_core.core_irq", "u_regs.u_core.core_in_reset"]
+reason = "bridge handshake: request into clk, acknowledge, interrupt level and core-in-reset flag into pclk, each through orx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.request_address", "u_regs.u_apb.request_write", "u_regs.u_apb.request_wdata"]
+reason = "held while the request is up; the core half takes them on the synchronized request's rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.response_rdata", "u_regs.u_core.response_error"]
+reason = "held while the acknowledge is up; the APB half takes them on the synchronized acknowledge"
+
+# resets
+# In shift mode the reset bypass takes rst_n and presetn past their synchronizers. That mode only shifts the
+# chains, so the crossing search leaves it out, and an entry for it would match no crossing and fail.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset port reaches only its domain's orx_sync reset synchronizer"
+
+# netlist structure
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[30]", "pwdata[31]"]
+reason = "the registers are word addressed, so the byte offset is ignored, and no register has a field in bits 31:30"

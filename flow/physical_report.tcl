@@ -1,0 +1,128 @@
+# Physical report of the final layout
+
+# The specification's limits
+set hold_share_limit 10.0
+set slvt_share_limit 32.0
+
+set reports $::env(STAGE_REPORTS)
+file mkdir $reports
+read_db $::env(STAGE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count the misses
+set failures 0
+set out [open $reports/physical.txt w]
+proc say {text} {
+  puts $::out $text
+  puts "physical_report: $text"
+}
+proc miss {text} {
+  incr ::failures
+  say "FAIL $text"
+}
+proc area_of {master} {
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+say "Physical figures of [file tail $::env(STAGE_DB)], written by flow/physical_report.tcl"
+
+# Sort the instances
+# Fill, decap and tap cells are physical only. Hold buffers are the cells that hold repair inserts,
+# which it names hold followed by a number.
+set cells 0
+set cell_area 0.0
+set slvt 0
+set hold_cells 0
+set hold_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_of $master]}]
+    continue
+  }
+  if {[string match TAPCELL* $name]} {
+    set tap_area [expr {$tap_area + [area_of $master]}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
+  incr cells
+  set cell_area [expr {$cell_area + [area_of $master]}]
+  if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + [area_of $master]}]
+  }
+}
+if {$cells == 0} {
+  miss "the layout holds no standard cells"
+  set cells 1
+}
+
+# Hold buffers
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+say [format "standard cells        %d, %.1f um2 without fill, decap and taps" $cells $cell_area]
+say [format "hold buffers          %d, %.1f um2, %.2f%% of the standard-cell area (limit under %.0f%%)" $hold_cells $hold_area $hold_share $hold_share_limit]
+if {$hold_share >= $hold_share_limit} { miss [format "hold buffers take %.2f%% of the standard-cell area" $hold_share] }
+
+# Threshold voltages
+set slvt_share [expr {100.0 * $slvt / $cells}]
+say [format "SLVT cells            %d, %.2f%% of the standard cells (limit %.0f%%)" $slvt $slvt_share $slvt_share_limit]
+if {$slvt_share > $slvt_share_limit} { miss [format "SLVT cells are %.2f%% of the standard cells" $slvt_share] }
+
+# Utilization
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+say [format "core                  %.2f x %.2f um" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+say [format "utilization           %.1f%% (cells, taps and macros over the core); standard cells alone %.1f%% of the core" \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $core_area}]]
+
+# Pin sides
+# Each port must lie on the die edge of its interface.
+set die [$block getDieArea]
+set sides {
+  west  {obs_valid obs_i* obs_q* clk rst_n}
+  north {ref_valid ref_i* ref_q*}
+  east  {cor_valid cor_i* cor_q*}
+  south {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr irq scan_en test_mode scan_in* scan_out*}
+}
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set expected $side }
+    }
+  }
+  if {$expected eq ""} {
+    miss "$name belongs to no interface"
+    continue
+  }
+  set found {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} { lappend found west }
+      if {[$box xMax] >= [$die xMax]} { lappend found east }
+      if {[$box yMin] <= [$die yMin]} { lappend found south }
+      if {[$box yMax] >= [$die yMax]} { lappend found north }
+    }
+  }
+  if {$expected ni $found} {
+    miss "$name lies on [expr {[llength $found] ? [join [lsort -unique $found] { and }] : {no edge}}], not on the $expected edge"
+  }
+  incr checked
+}
+say "pin sides             $checked ports checked against their edges"
+
+# Verdict
+if {$failures} {
+  say "$failures misses"
+  close $out
+  error "physical_report: $failures misses"
+}
+say "all limits met"
+close $out
