@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M1 and M2 carry the rails, M5 and M6 the straps that feed them and the SRAMs' M4 pins, M7 light straps,
+# M1 and M2 carry the rails, M5 and M6 the straps that feed them and the SRAMs' M4 pins, M7 straps at 5.4 um,
 # and M8 and M9 a wide mesh that carries power only. The M9 straps are the grid's pins, where the bumps feed it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Upper straps
 # VDD and VSS alternate on M7 to M9, so that a 16 um pad covers straps of its own net wherever it lies.
-# M9 is thin, so the mesh takes the widest straps that M8 and M9 allow, at 8.1 um a net.
+# M9 is thin, so the mesh takes the widest straps that M8 and M9 allow, at 8.1 um a net. M7 stands at 5.4 um,
+# since the SRAMs draw about twice their estimate at sign-off, and at 10.8 um the drop missed the 1.6% target.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.05 -pitch 8.1 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.05 -pitch 8.1 -offset 1.0
