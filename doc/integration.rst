@@ -48,8 +48,11 @@ abstract models). The static IR-drop limit is 2% of 0.63 V (12.6 mV) per rail at
 
 The block's IR analysis assumes this bump plan: each rail (VDD and VSS) on a 50 um bump array with 16 um
 pads, offset so that the two rails interleave, and each pad fed as the points of the block's M9 straps
-under it. Any other plan needs the analysis to be run again. If the block cannot meet the limit on a 50 um
-array, these notes ask for a 35 um pitch, and the README says so.
+under it. Any other plan needs the analysis to be run again. On the routed layout the sign-off analysis gives
+1.46% on VDD and 1.40% on VSS at the worst alignment that the floorplan's own analysis found, within the
+limit, so the 50 um array serves and no 35 um pitch is needed. Note that the sign-off power charges each SRAM
+its Liberty power plus the 3 mW estimate, about 6.2 mW a macro, so the block draws about 105 mW at SS, most
+of it in the SRAMs.
 
 Test
 ----

@@ -40,7 +40,8 @@ Every macro and library cell that the RTL names sits behind a wrapper: ``orx_sra
 ICGx1_ASAP7_75t_R, and ``orx_sync``, a two-flop synchronizer that also serves the reset synchronizers.
 
 ``TAP_PAIRS`` is a parameter of the top (2 to 5). Its value is set from the first synthesis so that the
-block comes nearest 50,000 cells, counted as synthesized logic cells without buffers and ties. The measured
+block comes nearest 50,000 cells, counted as synthesized logic cells without buffers and ties. The first
+synthesis gave 49,031 such cells at 3, and each further tap pair adds about 3,800, so ``TAP_PAIRS`` is 3. The
 counts by unit stand in the run records.
 
 Number formats
@@ -371,6 +372,13 @@ directly.
 Each unit but the FIR has its own clock gate, with its test enable on ``scan_en``. The FIR runs ungated, and
 its shadow set has a gate of its own.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that shortened the FIR, solver and accumulator stages, with ``TAP_PAIRS`` at
+3 (49,934 logic cells without buffers and ties, 50,182 cells in all). After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
 Test
 ----
 
@@ -385,8 +393,9 @@ Floorplan
 
 The outline is a rectangle of 1.5:1 with the long side north-south. From the estimated 7,000 um2 of cells
 and 10,629 um2 of macros at a starting utilization of 54%, the core is about 148 x 221 um. The outline is
-fixed at RTL freeze from the frozen netlist's area. In what follows x runs east from the west edge and y
-north from the south edge.
+fixed at RTL freeze from the frozen netlist's area: 6,861 um2 of standard cells and 10,629 um2 of macros,
+which at 54% and 1.5:1 give a core of 147.85 x 221.67 um and a die of 152.20 x 226.15 um. In what follows x
+runs east from the west edge and y north from the south edge.
 
 ==============  ============  ==========================================================================
 Region          y (um)        Content
@@ -429,15 +438,20 @@ Clock tree
 
 clk enters at the west edge, mid-height. A trunk runs to the die centre and a balanced tree reaches every
 flop and all 15 SRAM clock pins. The SRAMs hang on the register tree, not on a macro tree of their own. The
-farthest sink lies about 258 um (Manhattan) from the pin, so clock wires go on M5 and M6 with double width
-and spacing, and clock buffers may be SLVT. The targets at SS are an insertion delay of at most 350 ps and a
-skew of at most 80 ps over every flop and SRAM clock pin. pclk has its own tree.
+farthest sink lies about 258 um (Manhattan) from the pin, so clock wires go on M5 and M6 with a non-default
+rule, and clock buffers may be SLVT. ASAP7's width tables hold no double width on M5 and M6, so the trunk and
+branch nets take the next legal widths, 0.12 um on M5 and 0.16 um on M6, at 0.072 um spacing, and the leaf
+nets keep the minimum width at double spacing. Each SRAM clock pin has a buffer of its own, driven from the
+net that drives its registers' leaf buffer, so the SRAM arrives with its registers and its pin's slew stays
+low. The targets at SS are an insertion delay of at most 350 ps and a skew of at most 80 ps over every flop
+and SRAM clock pin. pclk has its own tree.
 
 Power grid
 ----------
 
-M1 and M2 carry the rails, M5 and M6 the straps that also join each SRAM's M4 supply pins, M7 light straps,
-and M8 and M9 a wide mesh that carries power only. Signals use M1 to M7. The power estimate is 45 mW for the
+M1 and M2 carry the rails, M5 and M6 the straps that also join each SRAM's M4 supply pins (with extra M5
+straps over each SRAM), M7 straps every 5.4 um a net, and M8 and M9 a wide mesh of 2 um straps every 8.1 um
+a net that carries power only. Signals use M1 to M7. The power estimate is 45 mW for the
 15 SRAMs (3 mW each) plus the logic, about 3 W/mm2, so IR drop is a main risk. The limit is 2% of 0.63 V,
 12.6 mV, with power taken at SS. The bump plan that the analysis assumes is in *TEABERRY-ORX integration
 notes*: each rail on a 50 um bump array with 16 um pads, each pad fed as the points of the M9 straps under
