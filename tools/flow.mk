@@ -6,6 +6,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
+STA ?= sta
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 include $(PROJECT)/flow/libraries.mk
@@ -48,6 +49,12 @@ run_layout_script = $(LAYPNR) -no_init -threads $(THREADS) -exit $(1) 2>&1 | tee
 
 # Run an OpenROAD script in openroad, which can draw
 run_picture_script = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Run an OpenROAD script in openroad, which reads LEF as an integrator's tools do
+run_openroad_script = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
+
+# Run a timing script in sta
+run_timing_script = $(STA) -no_init -no_splash -threads $(THREADS) -exit $(1) 2>&1 | tee $(2)
 
 # Floorplan stage
 # $(1) is the stage's folder, $(2) the netlist.
@@ -151,6 +158,47 @@ bump_sources = STAGE_DB=$(1) SOURCES_FILE=$(2) $(call run_layout_script,$(PROJEC
 # $(1) is the folder of its log, $(2) the DEF and $(3) the flow settings.
 floorplan_check = STAGE_DEF=$(2) STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_CONFIG=$(3) \
   $(call run_layout_script,$(PROJECT)/scripts/check_floorplan.tcl,$(1)/check_floorplan.log)
+
+# Picture of the final layout
+# $(1) is the folder of its log, $(2) the final DEF and $(3) the picture.
+layout_picture = STAGE_DEF=$(2) STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_IMAGE=$(3) \
+  $(call run_picture_script,$(PROJECT)/flow/layout_picture.tcl,$(1)/layout_picture.log)
+
+# Hand-off netlist and abstract
+# $(1) is the hand-off folder, $(2) the folder of the logs and $(3) the final database.
+handoff_views = STAGE_DB=$(3) STAGE_NETLIST=$(1)/$(TOP).v STAGE_LEF=$(1)/$(TOP).lef \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_views.tcl,$(2)/views.log)
+
+# Libraries of a corner named ss, tt or ff
+kit_corner = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+corner_libs = $(call cell_libs,$(call kit_corner,$(1)),$(LAYOUT_THRESHOLDS)) $(SRAM_LIBS)
+
+# Hand-off timing view and SPEF of one corner, in a session that reads that corner alone
+# $(1) is the hand-off folder, $(2) the folder of the logs, $(3) the final database, $(4) the corner and
+# $(5) the constraints.
+handoff_timing = STAGE_DB=$(3) STAGE_CORNER=$(4) STAGE_LIBS="$(call corner_libs,$(4))" \
+  STAGE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules STAGE_SDC=$(5) STAGE_LIBRARY=$(TOP)_$(4) \
+  STAGE_SPEF=$(1)/$(TOP)_$(4).spef STAGE_MODEL=$(1)/$(TOP)_$(4).lib \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_timing.tcl,$(2)/timing_$(4).log)
+
+# Port timing of the routed block at one corner, which the timing view must repeat
+# $(1) is the check folder, $(2) the final database, $(3) the corner, $(4) its SPEF and $(5) the constraints.
+handoff_block_figures = STAGE_DB=$(2) STAGE_CORNER=$(3) \
+  STAGE_LIBS="$(call corner_libs,$(3))" STAGE_SPEF=$(4) STAGE_SDC=$(5) STAGE_FIGURES=$(1)/block_$(3).txt \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_block_timing.tcl,$(1)/block_$(3).log)
+
+# Check of a timing view in sta against the block's port timing
+# $(1) is the check folder, $(2) the view, $(3) the corner, $(4) the netlist, $(5) the constraints and
+# $(6) the block's figures.
+handoff_model_check = STAGE_TOP=$(TOP) STAGE_MODEL=$(2) STAGE_CORNER=$(3) \
+  STAGE_SRAM_LIBS="$(SRAM_LIBS)" STAGE_NETLIST=$(4) STAGE_SDC=$(5) STAGE_FIGURES=$(6) \
+  STAGE_WRAPPER=$(1)/wrapper_$(3).v STAGE_REPORT=$(1)/model_$(3).txt \
+  $(call run_timing_script,$(PROJECT)/flow/handoff_check_model.tcl,$(1)/model_$(3).log)
+
+# Check of the abstract in openroad
+# $(1) is the check folder, $(2) the abstract, $(3) the netlist and $(4) the final DEF.
+handoff_lef_check = STAGE_TOP=$(TOP) STAGE_TECH_LEF=$(TECH_LEF) STAGE_LEF=$(2) STAGE_NETLIST=$(3) STAGE_DEF=$(4) \
+  STAGE_REPORT=$(1)/lef.txt $(call run_openroad_script,$(PROJECT)/flow/handoff_check_lef.tcl,$(1)/lef.log)
 
 # A YAML list of quoted words
 comma = ,
