@@ -65,5 +65,22 @@ outputs are then 0. The SRAMs are not scanned.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty timing models for each corner with the clock
-latency at each port, the netlist, the SPEF and the SDC by mode into build/handoff/.
+``make handoff`` builds the GDS, the LEF abstract, Liberty timing models for SS, TT and FF with the clock
+latency at each port, the netlist, the SPEF by corner and the SDC by mode into build/handoff/.
+
+Read the Liberty views with the functional SDC's 5% derates. Their clock-to-output arcs and clock latency
+leave out on-chip variation, while their setup and hold checks include it, so without the derates the
+outputs come out 5% early. Their clock latency also leaves out the port driver, so it reads lower than the
+block's own clock report (at SS 171.5 to 212.0 ps at the ports against an insertion of 261.6 ps measured from
+the driver). The views cover functional mode only: the scan ports have no arcs. The SDC files source
+``/opt/signoff/sdc.tcl`` for the mean clock arrival; replace those lines where that file is not installed.
+
+==========  ============================  ============================  ============================
+Corner      obs_* setup / hold (ps)       ref_* setup / hold (ps)       cor_* clock to output (ps)
+==========  ============================  ============================  ============================
+SS          -16.9 / 113.9                 0.1 / 100.9                   334.3 to 511.4
+TT          -32.1 / 97.0                  -21.1 / 87.7                  245.0 to 360.2
+FF          -37.1 / 87.6                  -27.5 / 82.2                  195.4 to 273.9
+==========  ============================  ============================  ============================
+
+These figures come from the views written from the layout of ``runs/grid_m7.rst`` (``runs/handoff.rst``).
