@@ -15,6 +15,7 @@ module orx_apb_master (
 
   // Outputs change 1 ns after the pclk edge, so the slave never sees a race
   localparam real DRIVE_DELAY_NS = 1.0;
+  localparam real EDGE_STEP_NS   = 0.1;
   localparam int  TIMEOUT_CYCLES = 64;
 
   longint edges;
@@ -22,6 +23,8 @@ module orx_apb_master (
   longint end_edge;
   realtime access_time;
   int     timeouts;
+  longint last_rise_ps = -1;
+  longint rise_period_ps = 0;
 
   initial begin
     psel = 1'b0;
@@ -38,6 +41,31 @@ module orx_apb_master (
 
   always @(posedge pclk)
     edges <= edges + 1;
+
+  // Track the pclk rising edges in whole picoseconds
+  function automatic longint now_ps();
+    realtime now;
+
+    // Copy the time first, because one simulator reads $realtime in a product as whole units
+    now = $realtime;
+    return longint'($floor(now * 1000.0 + 0.5));
+  endfunction
+
+  always @(posedge pclk) begin
+    longint now;
+    now = now_ps();
+    if (last_rise_ps >= 0)
+      rise_period_ps = now - last_rise_ps;
+    last_rise_ps = now;
+  end
+
+  // Tell whether a pclk rising edge falls in this time step, whether or not
+  // the simulator has taken it yet
+  function automatic bit at_pclk_edge();
+    longint now;
+    now = now_ps();
+    return now == last_rise_ps || (rise_period_ps > 0 && now == last_rise_ps + rise_period_ps);
+  endfunction
 
   task automatic idle_bus();
     #(DRIVE_DELAY_NS);
@@ -61,6 +89,10 @@ module orx_apb_master (
     if (!immediate)
       @(posedge pclk);
     #(DRIVE_DELAY_NS);
+
+    // Step off a pclk edge, which an immediate setup phase can meet
+    if (at_pclk_edge())
+      #(EDGE_STEP_NS);
     if (!presetn)
       return;
     psel = 1'b1;

@@ -125,7 +125,7 @@ module teaberry_orx_tb;
     .cor_q     (cor_q)
   );
 
-  // Reset inputs change shortly after the clk edge, like the stream inputs
+  // Reset and test inputs change shortly after the clk edge
   localparam real CLK_DRIVE_NS = 0.1;
 
   // Stream patterns and sources
@@ -180,6 +180,46 @@ module teaberry_orx_tb;
         report_error($sformatf("scan_out %02h in func mode", scan_out));
     end
   end
+
+  // Fail the run when the bench changes a reset, test or APB input in the time
+  // step of an edge that samples it, because a netlist may then take either
+  // value. The stream inputs are exempt, as they change by nonblocking
+  // assignment at the clk edge.
+  realtime clk_edge_time = -1.0;
+  realtime pclk_edge_time = -1.0;
+  realtime core_input_time = -1.0;
+  realtime apb_input_time = -1.0;
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (core_input_time == clk_edge_time)
+      report_error("bench changed rst_n, test_mode, scan_en or scan_in at a clk edge");
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+    if (apb_input_time == pclk_edge_time)
+      report_error("bench changed presetn, an APB input, test_mode, scan_en or scan_in at a pclk edge");
+  end
+
+  always @(rst_n or test_mode or scan_en or scan_in) begin
+    core_input_time = $realtime;
+    if (core_input_time == clk_edge_time)
+      report_error("bench changed rst_n, test_mode, scan_en or scan_in at a clk edge");
+  end
+
+  always @(presetn or psel or penable or pwrite or paddr or pwdata or test_mode or scan_en or scan_in) begin
+    apb_input_time = $realtime;
+    if (apb_input_time == pclk_edge_time)
+      report_error("bench changed presetn, an APB input, test_mode, scan_en or scan_in at a pclk edge");
+  end
+
+  // Step off a pclk edge that falls now before driving presetn, test_mode or
+  // scan_en, because they change at times counted in clk cycles or delays
+  task automatic leave_pclk_edge();
+    if (apb.at_pclk_edge())
+      #(CLK_DRIVE_NS);
+  endtask
 
   always @(posedge pclk) begin
     if (x_check) begin
@@ -477,6 +517,7 @@ module teaberry_orx_tb;
     task automatic reset_both(int core_cycles, real apb_ns);
       @(posedge clk);
       #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       rst_n = 1'b0;
       presetn = 1'b0;
       fork
@@ -487,6 +528,7 @@ module teaberry_orx_tb;
         end
         begin
           #(apb_ns);
+          leave_pclk_edge();
           presetn = 1'b1;
         end
       join
@@ -509,8 +551,10 @@ module teaberry_orx_tb;
 
     task automatic apb_reset(real apb_ns);
       #0.1;
+      leave_pclk_edge();
       presetn = 1'b0;
       #(apb_ns);
+      leave_pclk_edge();
       presetn = 1'b1;
     endtask
 
@@ -1542,6 +1586,8 @@ module teaberry_orx_tb;
           @(posedge psel);
           repeat (offset) @(posedge clk);
           #(CLK_DRIVE_NS);
+          if (with_apb)
+            leave_pclk_edge();
           asserted = apb.edges;
           rst_n = 1'b0;
           if (with_apb)
@@ -1556,6 +1602,7 @@ module teaberry_orx_tb;
               begin
                 if (with_apb) begin
                   #30.0;
+                  leave_pclk_edge();
                   presetn = 1'b1;
                 end
               end
@@ -1702,6 +1749,9 @@ module teaberry_orx_tb;
       stream_random(PATTERN_FULL, 100, PATTERN_FULL, 100);
       wr(REG_LAMBDA, 32'h0000_1234);
       wr(REG_CTRL, CTRL_AUTO_UPDATE);
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       test_mode = 1'b1;
       monitor.reset_timing(0, 0);
       wait_clk(2 * STREAM_LATENCY);
@@ -1760,20 +1810,26 @@ module teaberry_orx_tb;
       stream_random(PATTERN_OFF, 0, PATTERN_OFF, 0);
       wait_clk(2 * STREAM_LATENCY);
       monitor.suspend();
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       scan_en = 1'b1;
       wait_pclk(2);
       @(posedge clk);
       #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       rst_n = 1'b0;
       presetn = 1'b0;
       @(posedge clk);
       #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       scan_en = 1'b0;
       wait_clk(4);
       monitor.resume();
       wait_pclk(3);
       @(posedge clk);
       #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       rst_n = 1'b1;
       presetn = 1'b1;
       swap_count = 0;
@@ -1784,6 +1840,8 @@ module teaberry_orx_tb;
 
       // Return to func mode
       wait_clk(4);
+      #(CLK_DRIVE_NS);
+      leave_pclk_edge();
       test_mode = 1'b0;
       monitor.reset_timing(RESET_ACT_CYCLES, RELEASE_DROPPED);
       stream_random(PATTERN_RANDOM, 90, PATTERN_RANDOM, 90);
@@ -1801,8 +1859,11 @@ module teaberry_orx_tb;
         begin
           @(posedge psel);
           repeat (offset) @(posedge clk);
+          #(CLK_DRIVE_NS);
+          leave_pclk_edge();
           presetn = 1'b0;
           #(length);
+          leave_pclk_edge();
           presetn = 1'b1;
         end
       join
@@ -1916,7 +1977,12 @@ module teaberry_orx_tb;
         rd(REG_STATUS, status);
         case ($urandom_range(5, 0))
           0: begin
-            if (phase_of(status) <= PHASE_CAPTURE) begin
+            // Skip the swap in a capture under auto update, which can turn into
+            // an update before the shadow writes and the swap land
+            control = 32'h0;
+            if (phase_of(status) == PHASE_CAPTURE)
+              rd(REG_CTRL, control);
+            if (phase_of(status) <= PHASE_CAPTURE && (control & CTRL_AUTO_UPDATE) == 0) begin
               write_shadow(random_taps($urandom_range(1, 0)));
               swap_known($sformatf("random swap %0d", step));
             end
@@ -2512,6 +2578,7 @@ module teaberry_orx_tb;
     #(CLK_DRIVE_NS);
     rst_n = 1'b1;
     #40.0;
+    leave_pclk_edge();
     presetn = 1'b1;
     x_check = 1'b1;
     test.first_read_after_core_reset(REG_ID, 32'h0, "first reset", 1'b0);
