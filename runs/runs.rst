@@ -16,6 +16,7 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``clock_sram_buffers.rst``    final layout    +24.0     0.0       +6.5       0         0      8,346
 ``signoff_clean.rst``         sign-off        +24.0     0.0       +6.5       0         0      8,346
 ``grid_m7.rst``               sign-off        +13.1     0.0       +3.6       0         0      8,335
+``signoff_pass.rst``          sign-off        +13.1     0.0       +3.6       0         0      8,335
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
