@@ -48,9 +48,17 @@ standard-cell area), 9.77% SLVT cells, 58.4% utilization and all 203 ports on th
 passed all eight chains (1,236 or 1,237 flops on chains 0 to 6, 84 on chain 7) and the four-state reset
 simulation found no unknown control output in 30,110 clk and 2,679 pclk edges.
 
+Clean rebuild
+-------------
+
+A fresh clone of commit ``88a733b``, with the locked files beside it and no build folder, then ran
+``make THREADS=8 signoff``. It gave ``SIGNOFF PASS teaberry_orx: 29 passed`` (lock included) and ``signoff:
+SIGNOFF PASS and every own check passed``, with the same figures to the last digit: setup +21.9 ps, hold
++4.3 ps, drop 1.46%, insertion 261.6 ps, skew 29.9 ps, hold buffers 4.58%, SLVT 9.77%.
+
 Not checked
 -----------
 
-This run rebuilt an existing build folder, not a clean checkout. The drc deck ran on 74 of the die's 368
+The drc deck ran on 74 of the die's 368
 windows, as the sign-off command chooses on ASAP7, and markers of rules that stock blocks break too were not
 judged. The SRAM timing and power rest on the kit's abstract, typical-only models and are estimates.
