@@ -74,3 +74,7 @@ max = 10
 [[goal]]
 figure = "bench_stream_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 34420
