@@ -44,6 +44,11 @@ block comes nearest 50,000 cells, counted as synthesized logic cells without buf
 synthesis gave 49,031 such cells at 3, and each further tap pair adds about 3,800, so ``TAP_PAIRS`` is 3. The
 counts by unit stand in the run records.
 
+The size target is about 50,000 cells. The frozen netlist meets it with 49,934 logic cells, and the sign-off
+command counts 50,167 synthesized cells. The limits' ``cells = 100000`` is not the planned size but the
+ceiling for synthesis, twice the planned 50,000, because synthesis settings alone move the count by about
+half.
+
 Number formats
 --------------
 
