@@ -259,6 +259,7 @@ layout-picture: $(FINAL_DIR)/$(TOP).gds
 
 # Netlist simulations
 include tools/sim.mk
+include formal/properties.mk
 CELL_MODELS = $(BUILD)/sim_models/cells.v
 SCAN_DIR = $(BUILD)/scan_shift
 FOUR_STATE_DIR = $(BUILD)/four_state

@@ -480,3 +480,30 @@ accumulator     RAM read and write alternate, a bin is written back before it is
 FIR             input register, delay-line head, two multiply stages, two adder stages, round
                 and saturate, output register
 ==============  ==============================================================================
+
+Formal properties
+-----------------
+
+Four outcomes in *TEABERRY-ORX interface* (section Requests that meet) can't be placed from the ports, so
+they are proved on the unit that owns the resource. A checker is bound into the unit, and SymbiYosys with
+the Z3 solver proves it from the core reset by k-induction, so the outcome holds in every cycle. For the
+proof the unit's clock gates become enables on ``clk``, ``scan_en`` is held at 0 and every other input of
+the unit is free. Each set also has a cover that reaches the meeting. ``make properties`` runs the proofs
+and covers, and ``make properties-fails`` shows each property failing on a copy of the RTL that breaks its
+outcome.
+
+=======================================  =================  ==============================================
+Case                                     Unit               Outcome proved
+=======================================  =================  ==============================================
+automatic swap and swap command          ``orx_sequencer``  one swap, one ``swap_done``, ``active_set``
+                                                            toggled once
+W1C write to IRQ_STATUS and an event     ``orx_regs_core``  the event's bit set, other written bits cleared
+SATURATION write and a saturated sample  ``orx_regs_core``  the count restarts at 0
+update longer than 65,535 cycles         ``orx_sequencer``  UPDATE_CYCLES reads 65535
+=======================================  =================  ==============================================
+
+The write in the two register cases is the core half's access stage, so the APB half and the crossing are
+not part of these proofs. The UPDATE_CYCLES cover and its failing copy start in the inverse phase of an
+update with 65,530 cycles counted, with the transform's done input held low, because a bounded run can't
+reach that count from reset. In the complete block an update takes about 25,800 cycles, so the limit is
+reached only at the unit's boundary.

@@ -43,7 +43,7 @@ reason = "scan flops and chains are added by the flow after synthesis; scan_out 
 [[coverage.exclude]]
 module = "orx_sequencer"
 text = ["assign update_count_next = (update_count == 16'hFFFF) ? update_count : update_count + 16'd1;"]
-reason = "an update runs a fixed schedule of about 25,750 cycles and the count restarts with each update, so no input brings it to 65,535; the saturation only guards the register's width"
+reason = "an update runs a fixed schedule of about 25,750 cycles and the count restarts with each update, so no input at the ports brings it to 65,535; the formal property update_cycles proves the saturation on orx_sequencer"
 
 # clock-domain crossings, all in the register bridge
 [[crossing]]

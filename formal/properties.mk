@@ -1,0 +1,89 @@
+# Formal properties of the interface conflicts
+
+SBY ?= sby
+PROPERTY_DIR = $(BUILD)/properties
+PROPERTY_SETS = swap irq_status saturation update_cycles
+PROPERTY_TASKS = prove cover
+
+.PHONY: properties properties-fails
+
+# One task of a property set
+# $(1) is the set, $(2) the task, $(3) the RTL folder and $(4) the work folder, beside which the log is written.
+# The command's status is the solver's verdict: 0 pass, 2 fail, 4 undecided, 8 time-out, 16 error.
+run_property = mkdir -p $(4) && FORMAL_DIR=$(PROJECT)/formal RTL_DIR=$(3) \
+  $(SBY) -f -j $(THREADS) -d $(4) $(PROJECT)/formal/$(1).sby $(2) > $(4).log 2>&1
+
+# Verdict and run time of a task, from its work folder
+property_verdict = awk '{ print $$1 " in " $$3 " s" }' $(1)/status 2>/dev/null || echo "no verdict"
+
+# Every proof and cover on the design's RTL
+properties:
+	rm -rf $(PROPERTY_DIR)/design && mkdir -p $(PROPERTY_DIR)/design
+	@failed=""; \
+	for set in $(PROPERTY_SETS); do \
+	  for task in $(PROPERTY_TASKS); do \
+	    work=$(PROPERTY_DIR)/design/$$set/$$task; \
+	    echo "properties: $$set $$task running"; \
+	    if $(call run_property,$$set,$$task,$(PROJECT)/rtl,$$work); then status=pass; else status=fail; failed="$$failed $$set/$$task"; fi; \
+	    echo "properties: $$set $$task $$status, $$($(call property_verdict,$$work))"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "properties: failed:$$failed"; exit 1; fi; \
+	echo "properties: every proof and cover passed"
+
+# Copy of the RTL for a wrong design
+# $(1) is the set whose property the copy must fail.
+define wrong_copy
+	rm -rf $(PROPERTY_DIR)/wrong/$(1) && mkdir -p $(PROPERTY_DIR)/wrong/$(1)
+	cp --parents $(RTL_FILES) $(PROPERTY_DIR)/wrong/$(1)/
+endef
+
+# Bounded check of a wrong copy, which must end in a counterexample
+# $(1) is the set. Only status 2 counts, since an error or a time-out shows nothing about the property.
+define expect_failure
+	echo "properties-fails: $(1) bmc running on the wrong copy"
+	status=0; $(call run_property,$(1),bmc,$(PROPERTY_DIR)/wrong/$(1)/rtl,$(PROPERTY_DIR)/wrong/$(1)/bmc) || status=$$?; \
+	if [ $$status -ne 2 ]; then \
+	  echo "properties-fails: $(1) gave status $$status on its wrong copy, not a counterexample"; exit 1; fi
+	grep -h 'Assert failed in' $(PROPERTY_DIR)/wrong/$(1)/bmc.log | sed 's/.*Assert failed/properties-fails: $(1) assert failed/'
+	echo "properties-fails: $(1) failed on its wrong copy, as it must"
+endef
+
+# Each property must fail on a copy of the RTL that breaks the outcome it checks
+properties-fails:
+	rm -rf $(PROPERTY_DIR)/wrong && mkdir -p $(PROPERTY_DIR)/wrong
+
+# Keep the automatic swap pending when a swap command takes its cycle, which gives two swaps
+	$(call wrong_copy,swap)
+	grep -q '^      auto_swap_pending <= update_finished & ctrl_auto_swap;$$' rtl/orx_sequencer.sv
+	sed -i 's/^      auto_swap_pending <= update_finished & ctrl_auto_swap;$$/      auto_swap_pending <= (update_finished \& ctrl_auto_swap) | (auto_swap_pending \& cmd_swap);/' \
+	  $(PROPERTY_DIR)/wrong/swap/rtl/orx_sequencer.sv
+	grep -q 'auto_swap_pending <= (update_finished & ctrl_auto_swap) | (auto_swap_pending & cmd_swap);' \
+	  $(PROPERTY_DIR)/wrong/swap/rtl/orx_sequencer.sv
+	$(call expect_failure,swap)
+
+# Clear after setting, so a W1C write also clears an event bit raised in its cycle
+	$(call wrong_copy,irq_status)
+	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' rtl/orx_regs_core.sv
+	sed -i 's/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= (irq_status | irq_events) \& ~irq_cleared;/' \
+	  $(PROPERTY_DIR)/wrong/irq_status/rtl/orx_regs_core.sv
+	grep -q 'irq_status <= (irq_status | irq_events) & ~irq_cleared;' $(PROPERTY_DIR)/wrong/irq_status/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status)
+
+# Count the saturated sample of the cycle in which SATURATION is written
+	$(call wrong_copy,saturation)
+	grep -q '^    end else if (write & (access_address == ADDRESS_SATURATION)) begin$$' rtl/orx_regs_core.sv
+	sed -i "/^    end else if (write & (access_address == ADDRESS_SATURATION)) begin$$/{n;s/saturation <= 16'd0;/saturation <= 16'(fir_saturated);/}" \
+	  $(PROPERTY_DIR)/wrong/saturation/rtl/orx_regs_core.sv
+	grep -q "saturation <= 16'(fir_saturated);" $(PROPERTY_DIR)/wrong/saturation/rtl/orx_regs_core.sv
+	$(call expect_failure,saturation)
+
+# Let the update's cycle count wrap at 65536
+	$(call wrong_copy,update_cycles)
+	grep -q "^  assign update_count_next = (update_count == 16'hFFFF) ? update_count : update_count + 16'd1;$$" rtl/orx_sequencer.sv
+	sed -i "s/^  assign update_count_next = (update_count == 16'hFFFF) ? update_count : update_count + 16'd1;$$/  assign update_count_next = update_count + 16'd1;/" \
+	  $(PROPERTY_DIR)/wrong/update_cycles/rtl/orx_sequencer.sv
+	grep -q "assign update_count_next = update_count + 16'd1;" $(PROPERTY_DIR)/wrong/update_cycles/rtl/orx_sequencer.sv
+	$(call expect_failure,update_cycles)
+
+	echo "properties-fails: every property failed on its wrong copy, as it must"
