@@ -13,14 +13,10 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(STAGE_DB)
 
-# Extract the routed wires
+# Read the extracted wires
 # The kit has one set of extraction rules, so each corner reads the same file.
-set spef $::env(STAGE_SPEF).spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(STAGE_RULES)
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow $::env(STAGE_SPEF)
+read_spef -corner fast $::env(STAGE_SPEF)
 
 # Read the constraints behind the built tree
 set ::clock_tree_built 1
@@ -47,4 +43,4 @@ foreach corner {slow fast} {
   report_clock_skew -corner $corner -digits 1 > $reports/clock_skew_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
-puts "final_report: reports in $reports, parasitics in $spef"
+puts "final_report: reports in $reports, parasitics from $::env(STAGE_SPEF)"
