@@ -1,8 +1,9 @@
-# Port timing of the routed block at one corner
+# Port timing of the routed block at one mode and corner
 
-# The timing view of the corner must repeat these figures. Zero delay and no clock uncertainty at every clocked
-# port make each figure the port's own setup, hold or clock-to-output time at the clock port.
+# The timing view of the mode and corner must repeat these figures. Zero delay and no clock uncertainty at every
+# clocked port make each figure the port's own setup, hold or clock-to-output time at the clock port.
 source [file join [file dirname [info script]] handoff_ports.tcl]
+set mode $::env(STAGE_MODE)
 set corner $::env(STAGE_CORNER)
 
 # Read the routed block at this corner
@@ -13,8 +14,8 @@ read_db $::env(STAGE_DB)
 read_spef $::env(STAGE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
-apply_boundary
-set figures [measure_ports]
+apply_boundary $mode
+set figures [measure_ports $mode]
 
 # Measure the clock latency without derates
 # The view gives each clock port's earliest and latest arrival at the registers, without on-chip variation.
@@ -35,11 +36,11 @@ foreach clock {clk pclk} {
 
 # Write the figures
 set out [open $::env(STAGE_FIGURES) w]
-dict for {port figure} $figures {
-  puts $out "port $port $figure"
+dict for {key figure} $figures {
+  puts $out [list port {*}$key {*}$figure]
 }
 dict for {clock range} $latency {
-  puts $out "latency $clock $range"
+  puts $out [list latency $clock {*}$range]
 }
 close $out
-puts "handoff_block_timing: $corner figures of [dict size $figures] ports in $::env(STAGE_FIGURES)"
+puts "handoff_block_timing: $mode $corner figures of [dict size $figures] port clocks in $::env(STAGE_FIGURES)"

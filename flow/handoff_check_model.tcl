@@ -1,8 +1,9 @@
-# Hand-off timing view check at one corner
+# Hand-off timing view check at one mode and corner
 
 # The view is timed in a wrapper with the netlist's ports and compared with the routed block's own port timing
-# at the same corner, which flow/handoff_block_timing.tcl writes.
+# at the same mode and corner, which flow/handoff_block_timing.tcl writes.
 source [file join [file dirname [info script]] handoff_ports.tcl]
+set mode $::env(STAGE_MODE)
 set corner $::env(STAGE_CORNER)
 set top $::env(STAGE_TOP)
 
@@ -21,8 +22,22 @@ proc miss {text} {
   incr ::failures
   say "FAIL $text"
 }
-say "Timing view [file tail $::env(STAGE_MODEL)] against the routed block at $corner, written by flow/handoff_check_model.tcl"
-say "Zero port delays and no clock uncertainty, with the functional constraints' derates, within $tolerance ps"
+say "Timing view [file tail $::env(STAGE_MODEL)] against the routed block in $mode at $corner, written by flow/handoff_check_model.tcl"
+say "Zero port delays and no clock uncertainty, with the $mode constraints' derates, within $tolerance ps"
+
+# State how the test controls are treated
+switch $mode {
+  func {
+    say "scan_en and test_mode are held at 0 by case analysis, as in functional operation, and scan_in with them;"
+    say "  they and the constant scan_out are pins without arcs, so the top must hold scan_en and test_mode at 0 too"
+  }
+  shift {
+    say "scan_en and test_mode are left free, not held at 1, so that the top can time them against clk and pclk"
+    say "  where it switches them (scan_en between shift and capture, test_mode on entering test); every arc of the"
+    say "  view was found with both free, and holding them at 1 at the top removes only their own arcs"
+  }
+  default { error "handoff_check_model: unknown mode $mode" }
+}
 
 # Read the block's figures
 set block_figures {}
@@ -30,7 +45,7 @@ set block_latency {}
 set in [open $::env(STAGE_FIGURES)]
 while {[gets $in line] >= 0} {
   switch [lindex $line 0] {
-    port { dict set block_figures [lindex $line 1] [lrange $line 2 end] }
+    port { dict set block_figures [lrange $line 1 2] [lrange $line 3 end] }
     latency { dict set block_latency [lindex $line 1] [lrange $line 2 end] }
     default { error "handoff_check_model: unread line in $::env(STAGE_FIGURES): $line" }
   }
@@ -57,16 +72,23 @@ close $wrapper
 read_verilog $::env(STAGE_WRAPPER)
 link_design ${top}_wrapper
 
-# Read the pins that the view declares
+# Read the pins that the view declares, with the clock of each arc
 # The timer fills in missing bits of a bus from the pin names, so the pins are read from the file itself.
 set view_pins {}
+set view_arcs {}
 set pin ""
 set in [open $::env(STAGE_MODEL)]
 while {[gets $in line] >= 0} {
-  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
-  if {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    dict set view_arcs $pin {}
+    continue
+  }
+  if {$pin eq ""} continue
+  if {![dict exists $view_pins $pin] && [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
     dict set view_pins $pin $direction
-    set pin ""
+  }
+  if {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    dict lappend view_arcs $pin $related
   }
 }
 close $in
@@ -87,13 +109,40 @@ dict for {pin direction} $view_pins {
 }
 say "[dict size $ports] ports in the netlist, $found with a pin in the view"
 
+# Check the arcs of the test controls
+proc matching_pins {pattern} {
+  set names {}
+  set pattern [string map {[ \\[ ] \\]} $pattern]
+  foreach pin [dict keys $::view_arcs] {
+    if {[string match $pattern $pin]} { lappend names $pin }
+  }
+  return $names
+}
+foreach pattern [dict get $held_ports $mode] {
+  set names [matching_pins $pattern]
+  if {![llength $names]} { miss "no pin $pattern in the view" }
+  foreach name $names {
+    if {[llength [dict get $view_arcs $name]]} { miss "held pin $name has arcs against [join [lsort -unique [dict get $view_arcs $name]] {, }]" }
+  }
+}
+if {[llength [dict get $held_ports $mode]]} { say "held pins without arcs: [join [dict get $held_ports $mode] {, }]" }
+foreach name [dict get $free_ports $mode] {
+  set clocks [expr {[dict exists $view_arcs $name] ? [lsort -unique [dict get $view_arcs $name]] : {}}]
+  if {$clocks ne {clk pclk}} {
+    miss "free pin $name has arcs against [expr {[llength $clocks] ? [join $clocks {, }] : "nothing"}], not clk and pclk"
+  } else {
+    say "free pin $name has arcs against clk and pclk"
+  }
+}
+
 # Time the view
 read_sdc $::env(STAGE_SDC)
-apply_boundary
-set figures [measure_ports]
+apply_boundary $mode
+set figures [measure_ports $mode]
 
 # Compare the port figures
-# Ports that reach no register, such as unused address bits, must have no arc in the view either.
+# Ports that reach no register, such as unused address bits, must have no arc in the view either. A free test
+# control must reach registers of both clocks.
 proc differs {a b} {
   if {$a eq "none" || $b eq "none"} { return [expr {$a ne $b}] }
   expr {abs($a - $b) > $::tolerance}
@@ -101,57 +150,61 @@ proc differs {a b} {
 proc ps {value} { expr {$value eq "none" ? "none" : [format %.1f $value]} }
 set worst 0.0
 set unconnected {}
-dict for {port figure} $block_figures {
-  if {![dict exists $figures $port]} {
-    miss "port $port is not timed in the view"
+dict for {key figure} $block_figures {
+  lassign $key port clock
+  if {![dict exists $figures $key]} {
+    miss "$port at $clock is not timed in the view"
     continue
   }
-  lassign $figure kind clock block_a block_b
-  lassign [dict get $figures $port] - - model_a model_b
+  lassign $figure kind block_a block_b
+  lassign [dict get $figures $key] - model_a model_b
   if {$block_a eq "none" && $block_b eq "none" && $model_a eq "none" && $model_b eq "none"} {
+    if {$port in [dict get $free_ports $mode]} { miss "free $port reaches no register of $clock" }
     lappend unconnected $port
     continue
   }
   set names [expr {$kind eq "input" ? {setup hold} : {latest earliest}}]
   foreach name $names block [list $block_a $block_b] model [list $model_a $model_b] {
     if {[differs $block $model]} {
-      miss "$port $name: block [ps $block], view [ps $model] (ps)"
+      miss "$port $name at $clock: block [ps $block], view [ps $model] (ps)"
     } elseif {$block ne "none"} {
       set worst [expr {max($worst, abs($block - $model))}]
     }
   }
 }
-say "[dict size $block_figures] clocked ports compared, largest difference [format %.2f $worst] ps"
-if {[llength $unconnected]} { say "reaching no register in block and view alike: [join $unconnected {, }]" }
+say "[dict size $block_figures] clocked port and clock pairs compared, largest difference [format %.2f $worst] ps"
+if {[llength $unconnected]} { say "reaching no register in block and view alike: [join [lsort -unique $unconnected] {, }]" }
 
 # Summarize each interface
 # Setup, hold and the latest output are the largest over the interface's ports, the earliest output the
 # smallest.
 proc interface_of {port} {
-  foreach prefix {obs ref cor} {
-    if {[string match ${prefix}_* $port]} { return ${prefix}_* }
+  foreach prefix {obs ref cor scan_in scan_out} {
+    if {[string match ${prefix}* $port]} { return ${prefix}* }
   }
+  if {$port in {scan_en test_mode}} { return $port }
   return apb
 }
 set summary {}
-dict for {port figure} $block_figures {
-  lassign $figure kind clock block_a block_b
-  if {![dict exists $figures $port]} continue
-  lassign [dict get $figures $port] - - model_a model_b
+dict for {key figure} $block_figures {
+  lassign $key port clock
+  lassign $figure kind block_a block_b
+  if {![dict exists $figures $key]} continue
+  lassign [dict get $figures $key] - model_a model_b
   if {"none" in [list $block_a $block_b $model_a $model_b]} continue
-  set key "[interface_of $port] $kind"
-  if {![dict exists $summary $key]} {
-    dict set summary $key [list $block_a $model_a $block_b $model_b]
+  set group [list [interface_of $port] $kind $clock]
+  if {![dict exists $summary $group]} {
+    dict set summary $group [list $block_a $model_a $block_b $model_b]
     continue
   }
-  lassign [dict get $summary $key] worst_block_a worst_model_a worst_block_b worst_model_b
+  lassign [dict get $summary $group] worst_block_a worst_model_a worst_block_b worst_model_b
   set pick_b [expr {$kind eq "input" ? "max" : "min"}]
-  dict set summary $key [list [expr {max($worst_block_a, $block_a)}] [expr {max($worst_model_a, $model_a)}] \
+  dict set summary $group [list [expr {max($worst_block_a, $block_a)}] [expr {max($worst_model_a, $model_a)}] \
     [tcl::mathfunc::$pick_b $worst_block_b $block_b] [tcl::mathfunc::$pick_b $worst_model_b $model_b]]
 }
-say [format "%-14s %-44s %-44s" interface "block (ps)" "view (ps)"]
-dict for {key values} $summary {
-  lassign $key interface kind
+say [format "%-24s %-44s %-44s" interface "block (ps)" "view (ps)"]
+dict for {group values} $summary {
+  lassign $group interface kind clock
   lassign $values block_a model_a block_b model_b
   if {$kind eq "input"} {
     set block_text "setup [ps $block_a], hold [ps $block_b]"
@@ -160,7 +213,7 @@ dict for {key values} $summary {
     set block_text "clock-to-output [ps $block_b] to [ps $block_a]"
     set model_text "clock-to-output [ps $model_b] to [ps $model_a]"
   }
-  say [format "%-14s %-44s %-44s" "$interface $kind" $block_text $model_text]
+  say [format "%-24s %-44s %-44s" "$interface $kind $clock" $block_text $model_text]
 }
 
 # Compare the clock latency

@@ -1,5 +1,6 @@
-# Hand-off timing view and parasitics of one corner
+# Hand-off timing view of one mode and corner
 
+set mode $::env(STAGE_MODE)
 set corner $::env(STAGE_CORNER)
 
 # Read this corner alone
@@ -8,16 +9,9 @@ foreach lib $::env(STAGE_LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
-
-# Extract the routed wires
-# The kit has one set of extraction rules, so the SPEF of every corner holds the same extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(STAGE_RULES)
-write_spef $::env(STAGE_SPEF)
 read_spef $::env(STAGE_SPEF)
-puts "handoff_timing: $corner parasitics $::env(STAGE_SPEF)"
 
-# Read the functional constraints behind the built tree
+# Read the mode's constraints behind the built tree
 # They come without set_driving_cell, which the view would otherwise count into every arc from the clock port.
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -25,4 +19,4 @@ set_propagated_clock [all_clocks]
 
 # Write the timing view
 write_timing_model -library_name $::env(STAGE_LIBRARY) $::env(STAGE_MODEL)
-puts "handoff_timing: $corner timing view $::env(STAGE_MODEL)"
+puts "handoff_timing: $mode $corner timing view $::env(STAGE_MODEL)"
