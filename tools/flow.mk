@@ -105,17 +105,59 @@ define run_route
 	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
-# Final stage: the flow's report, the DEF, the merged GDS and timing on extracted parasitics at each corner
+# Final stage: the flow's report, the DEF, the merged GDS, extraction and timing at both corners
 # $(1) is the stage's folder, $(2) the detailed route's folder.
 define run_final
 	rm -rf $(1) && mkdir -p $(1)/results
 	cp $(2)/results/5_route.odb $(2)/results/5_route.sdc $(1)/results/
 	$(call orfs,$(1)) do-finish do-gds
+	$(call finish_layout,$(1))
+endef
+
+# Copies of the final DEF and GDS, their extraction and the flow's timing report
+# $(1) is the stage's folder, which holds results/6_final.*.
+define finish_layout
 	cp $(1)/results/6_final.def $(1)/$(TOP).def
 	cp $(1)/results/6_final.gds $(1)/$(TOP).gds
-	STAGE_DB=$(1)/results/6_final.odb STAGE_SDC=$(FLOW_SDC) STAGE_REPORTS=$(1)/reports STAGE_SPEF=$(1)/$(TOP) \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" STAGE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(call extract_layout,$(1)/logs,$(1)/$(TOP).def,$(1)/$(TOP).spef)
+	STAGE_DB=$(1)/results/6_final.odb STAGE_SDC=$(FLOW_SDC) STAGE_REPORTS=$(1)/reports STAGE_SPEF=$(1)/$(TOP).spef \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  $(call run_layout_script,$(PROJECT)/flow/final_report.tcl,$(1)/logs/final_report.log)
+endef
+
+# Extraction of a routed layout in openroad
+# The router's extraction leaves the cuts' resistance out, so openroad extracts from the DEF.
+# $(1) is the folder of its log, $(2) the DEF and $(3) the SPEF written.
+extract_layout = mkdir -p $(1) && STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_DEF=$(2) STAGE_RC=$(PLATFORM_DIR)/setRC.tcl \
+  STAGE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules STAGE_SPEF=$(3) \
+  $(call run_openroad_script,$(PROJECT)/flow/extract.tcl,$(1)/extract.log)
+
+# Timing of one mode, sign-off constraints, both corners
+# $(1) is the report folder, $(2) the database, $(3) its SPEF, $(4) the mode and $(5) a tag for the files.
+eco_timing = STAGE_DB=$(2) STAGE_SPEF=$(3) STAGE_MODE=$(4) STAGE_TAG=$(5) STAGE_SDC=$(PROJECT)/constraints/$(TOP).$(4).sdc \
+  STAGE_REPORTS=$(1) STAGE_SETUP_WINDOW=$(ECO_REPORT_WINDOW) STAGE_HOLD_WINDOW=$(ECO_REPORT_WINDOW) \
+  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  $(call run_layout_script,$(PROJECT)/flow/eco_timing.tcl,$(1)/$(5)_$(4).log)
+
+# Post-route ECO on the final layout
+# Both modes are timed before and after. Where the repair changed the layout, the flow's finishing steps, the
+# extraction and the report run again; otherwise the final stage's files are taken as they are.
+# $(1) is the stage's folder, $(2) the final stage's folder.
+define run_eco
+	rm -rf $(1) && mkdir -p $(1)/results $(1)/reports $(1)/logs
+	$(foreach mode,func shift,$(call eco_timing,$(1)/reports,$(2)/results/6_final.odb,$(2)/$(TOP).spef,$(mode),before);)
+	STAGE_DB=$(2)/results/6_final.odb STAGE_SPEF=$(2)/$(TOP).spef STAGE_SDC=$(FLOW_SDC) STAGE_REPORTS=$(1)/reports \
+	  STAGE_ECO_DB=$(1)/results/5_route.odb STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_DONT_USE="$(FLOW_DONT_USE_CELLS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(call run_layout_script,$(PROJECT)/flow/eco.tcl,$(1)/logs/eco.log)
+	if [ "$$(cat $(1)/reports/eco_changed)" = 1 ]; then \
+	  cp $(2)/results/5_route.sdc $(1)/results/ && $(call orfs,$(1)) do-finish do-gds; \
+	else \
+	  cp $(2)/results/6_final.odb $(2)/results/6_final.def $(2)/results/6_final.gds $(2)/results/6_final.sdc $(1)/results/; \
+	fi
+	$(call finish_layout,$(1))
+	$(foreach mode,func shift,$(call eco_timing,$(1)/reports,$(1)/results/6_final.odb,$(1)/$(TOP).spef,$(mode),after);)
+	$(PYTHON) $(PROJECT)/scripts/eco_summary.py $(1)/reports
 endef
 
 # Power-grid analysis of the floorplan
@@ -173,27 +215,40 @@ handoff_views = STAGE_DB=$(3) STAGE_NETLIST=$(1)/$(TOP).v STAGE_LEF=$(1)/$(TOP).
 kit_corner = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 corner_libs = $(call cell_libs,$(call kit_corner,$(1)),$(LAYOUT_THRESHOLDS)) $(SRAM_LIBS)
 
-# Hand-off timing view and SPEF of one corner, in a session that reads that corner alone
-# $(1) is the hand-off folder, $(2) the folder of the logs, $(3) the final database, $(4) the corner and
-# $(5) the constraints.
-handoff_timing = STAGE_DB=$(3) STAGE_CORNER=$(4) STAGE_LIBS="$(call corner_libs,$(4))" \
-  STAGE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules STAGE_SDC=$(5) STAGE_LIBRARY=$(TOP)_$(4) \
-  STAGE_SPEF=$(1)/$(TOP)_$(4).spef STAGE_MODEL=$(1)/$(TOP)_$(4).lib \
-  $(call run_layout_script,$(PROJECT)/flow/handoff_timing.tcl,$(2)/timing_$(4).log)
+# Hand-off timing view of one mode and corner, in a session that reads that corner alone
+# $(1) is the hand-off folder, $(2) the folder of the logs, $(3) the final database, $(4) the mode, $(5) the
+# corner and $(6) the constraints.
+handoff_timing = STAGE_DB=$(3) STAGE_MODE=$(4) STAGE_CORNER=$(5) STAGE_LIBS="$(call corner_libs,$(5))" \
+  STAGE_SPEF=$(1)/$(TOP)_$(5).spef STAGE_SDC=$(6) STAGE_LIBRARY=$(TOP)_$(4)_$(5) STAGE_MODEL=$(1)/$(TOP)_$(4)_$(5).lib \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_timing.tcl,$(2)/timing_$(4)_$(5).log)
 
-# Port timing of the routed block at one corner, which the timing view must repeat
-# $(1) is the check folder, $(2) the final database, $(3) the corner, $(4) its SPEF and $(5) the constraints.
-handoff_block_figures = STAGE_DB=$(2) STAGE_CORNER=$(3) \
-  STAGE_LIBS="$(call corner_libs,$(3))" STAGE_SPEF=$(4) STAGE_SDC=$(5) STAGE_FIGURES=$(1)/block_$(3).txt \
-  $(call run_layout_script,$(PROJECT)/flow/handoff_block_timing.tcl,$(1)/block_$(3).log)
+# Mean clock arrival of one mode and corner, for the stand-alone constraints
+# $(1) is the folder of the arrivals, $(2) the final database, $(3) the mode, $(4) the corner, $(5) its SPEF and
+# $(6) the mode's constraints without their port budgets.
+handoff_arrival = STAGE_DB=$(2) STAGE_MODE=$(3) STAGE_CORNER=$(4) STAGE_LIBS="$(call corner_libs,$(4))" \
+  STAGE_SPEF=$(5) STAGE_SDC=$(6) STAGE_ARRIVAL=$(1)/arrival_$(3)_$(4).txt \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_arrival.tcl,$(1)/arrival_$(3)_$(4).log)
+
+# Port timing of the routed block at one mode and corner, which the timing view must repeat
+# $(1) is the check folder, $(2) the final database, $(3) the mode, $(4) the corner, $(5) its SPEF and $(6) the
+# constraints.
+handoff_block_figures = STAGE_DB=$(2) STAGE_MODE=$(3) STAGE_CORNER=$(4) \
+  STAGE_LIBS="$(call corner_libs,$(4))" STAGE_SPEF=$(5) STAGE_SDC=$(6) STAGE_FIGURES=$(1)/block_$(3)_$(4).txt \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_block_timing.tcl,$(1)/block_$(3)_$(4).log)
 
 # Check of a timing view in sta against the block's port timing
-# $(1) is the check folder, $(2) the view, $(3) the corner, $(4) the netlist, $(5) the constraints and
-# $(6) the block's figures.
-handoff_model_check = STAGE_TOP=$(TOP) STAGE_MODEL=$(2) STAGE_CORNER=$(3) \
-  STAGE_SRAM_LIBS="$(SRAM_LIBS)" STAGE_NETLIST=$(4) STAGE_SDC=$(5) STAGE_FIGURES=$(6) \
-  STAGE_WRAPPER=$(1)/wrapper_$(3).v STAGE_REPORT=$(1)/model_$(3).txt \
-  $(call run_timing_script,$(PROJECT)/flow/handoff_check_model.tcl,$(1)/model_$(3).log)
+# $(1) is the check folder, $(2) the view, $(3) the mode, $(4) the corner, $(5) the netlist, $(6) the
+# constraints and $(7) the block's figures.
+handoff_model_check = STAGE_TOP=$(TOP) STAGE_MODEL=$(2) STAGE_MODE=$(3) STAGE_CORNER=$(4) \
+  STAGE_SRAM_LIBS="$(SRAM_LIBS)" STAGE_NETLIST=$(5) STAGE_SDC=$(6) STAGE_FIGURES=$(7) \
+  STAGE_WRAPPER=$(1)/wrapper_$(3)_$(4).v STAGE_REPORT=$(1)/model_$(3)_$(4).txt \
+  $(call run_timing_script,$(PROJECT)/flow/handoff_check_model.tcl,$(1)/model_$(3)_$(4).log)
+
+# Port slacks of the routed block at one corner under one set of constraints
+# $(1) is the file of the slacks, $(2) the final database, $(3) the corner, $(4) its SPEF and $(5) the constraints.
+handoff_sdc_slacks = STAGE_DB=$(2) STAGE_CORNER=$(3) STAGE_LIBS="$(call corner_libs,$(3))" \
+  STAGE_SPEF=$(4) STAGE_SDC=$(5) STAGE_SLACKS=$(1) \
+  $(call run_layout_script,$(PROJECT)/flow/handoff_sdc_slacks.tcl,$(basename $(1)).log)
 
 # Check of the abstract in openroad
 # $(1) is the check folder, $(2) the abstract, $(3) the netlist and $(4) the final DEF.
