@@ -18,6 +18,7 @@ RTL_FILES = $(call design_field,files)
 RTL_INCLUDES = $(call design_field,inc)
 
 include tools/flow.mk
+include flow/eco.mk
 
 # Stage folders
 SYNTH_DIR = $(BUILD)/synth
@@ -27,6 +28,7 @@ CTS_DIR = $(BUILD)/cts
 GRT_DIR = $(BUILD)/grt
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
+ECO_DIR = $(BUILD)/eco
 REPORT_DIR = $(BUILD)/reports
 GRID_DIR = $(BUILD)/grid
 PICTURE_DIR = $(BUILD)/picture
@@ -48,9 +50,12 @@ CTS_INPUTS = $(PLACE_DIR)/results/3_place.odb $(PLACE_DIR)/results/3_place.sdc $
 GRT_INPUTS = $(CTS_DIR)/results/4_cts.odb $(CTS_DIR)/results/4_cts.sdc flow/config.mk flow/route_layers.tcl tools/flow.mk THREADS=$(THREADS)
 ROUTE_INPUTS = $(GRT_DIR)/results/5_1_grt.odb $(GRT_DIR)/results/5_1_grt.sdc flow/config.mk tools/flow.mk THREADS=$(THREADS)
 FINAL_INPUTS = $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(FLOW_SDC) flow/config.mk flow/upper_layers_rc.tcl \
-  flow/final_report.tcl tools/flow.mk THREADS=$(THREADS)
+  flow/final_report.tcl flow/extract.tcl flow/via_resistance.tcl tools/flow.mk THREADS=$(THREADS)
+ECO_INPUTS = $(FINAL_DIR)/results/6_final.odb $(FINAL_DIR)/$(TOP).spef $(FLOW_SDC) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc \
+  flow/config.mk flow/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/route_layers.tcl flow/final_report.tcl flow/extract.tcl \
+  flow/via_resistance.tcl scripts/eco_summary.py tools/flow.mk THREADS=$(THREADS)
 
-.PHONY: all synth floorplan place cts grt route final signoff power-sources clock-report clock-report-fails physical-report physical-report-fails grid picture flow-checks flow-checks-fails early equivalence check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco signoff power-sources clock-report clock-report-fails physical-report physical-report-fails grid picture flow-checks flow-checks-fails early equivalence check-floorplan check-floorplan-fails clean FORCE
 all: place
 
 # Synthesis
@@ -105,29 +110,37 @@ $(FINAL_DIR).sha256: FORCE | $(ROUTE_DIR)/results/5_route.odb
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR).sha256
 	$(call run_final,$(FINAL_DIR),$(ROUTE_DIR))
 
+# Post-route ECO: setup and hold repair on the routed layout with extracted wires, both modes
+# Every later step, sign-off included, reads the layout that this stage leaves.
+eco: $(ECO_DIR)/$(TOP).gds
+$(ECO_DIR).sha256: FORCE | $(FINAL_DIR)/$(TOP).gds
+	@$(STAMP) $@ $(ECO_INPUTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR).sha256
+	$(call run_eco,$(ECO_DIR),$(FINAL_DIR))
+
 # Clock tree at SS and FF: insertion, skew and the arrival at each SRAM
-clock-report: $(FINAL_DIR)/$(TOP).gds
+clock-report: $(ECO_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
-	$(call clock_report,$(REPORT_DIR),$(FINAL_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(FINAL_DIR)/$(TOP).spef)
-	$(call clock_report,$(REPORT_DIR),$(FINAL_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(FINAL_DIR)/$(TOP).spef)
+	$(call clock_report,$(REPORT_DIR),$(ECO_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(ECO_DIR)/$(TOP).spef)
+	$(call clock_report,$(REPORT_DIR),$(ECO_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(ECO_DIR)/$(TOP).spef)
 
 # The report must fail on a layout with one SRAM clocked from the clock port
-clock-report-fails: $(FINAL_DIR)/$(TOP).gds
+clock-report-fails: $(ECO_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)/bad_clock
-	$(call make_bad_layout,$(PROJECT)/tests/clock/make_bad.tcl,$(FINAL_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_clock/bad.odb)
+	$(call make_bad_layout,$(PROJECT)/tests/clock/make_bad.tcl,$(ECO_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_clock/bad.odb)
 	if $(call clock_report,$(REPORT_DIR)/bad_clock,$(REPORT_DIR)/bad_clock/bad.odb,slow,$(SLOW_LIBS)); then \
 	  echo "clock-report-fails: the report passed a bad layout"; exit 1; \
 	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
 
 # Hold-buffer area, SLVT share, utilization and pin sides
-physical-report: $(FINAL_DIR)/$(TOP).gds
+physical-report: $(ECO_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
-	$(call physical_report,$(REPORT_DIR),$(FINAL_DIR)/results/6_final.odb)
+	$(call physical_report,$(REPORT_DIR),$(ECO_DIR)/results/6_final.odb)
 
 # The report must fail on a layout turned to SLVT with an output pin on the wrong edge
-physical-report-fails: $(FINAL_DIR)/$(TOP).gds
+physical-report-fails: $(ECO_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)/bad_physical
-	$(call make_bad_layout,$(PROJECT)/tests/physical/make_bad.tcl,$(FINAL_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_physical/bad.odb)
+	$(call make_bad_layout,$(PROJECT)/tests/physical/make_bad.tcl,$(ECO_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_physical/bad.odb)
 	if $(call physical_report,$(REPORT_DIR)/bad_physical,$(REPORT_DIR)/bad_physical/bad.odb); then \
 	  echo "physical-report-fails: the report passed a bad layout"; exit 1; \
 	else echo "physical-report-fails: the report failed on the bad layout, as it must"; fi
@@ -138,18 +151,19 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 
 # Sign-off
 # The layout is rebuilt where its inputs changed, then the sign-off command and the project's own checks run.
+# The scan shift and the four-state check simulate the final netlist.
 # Every check runs, and the target fails where any fails or the verdict is not SIGNOFF PASS.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 OWN_CHECKS = clock-report physical-report scan-shift four-state
-signoff: $(FINAL_DIR)/$(TOP).gds
+signoff: $(ECO_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
 	failed=""; \
 	$(call bump_sources,$(FLOORPLAN_DIR)/results/2_floorplan.odb,$(REPORT_DIR)/$(TOP).power.toml) >/dev/null; \
 	cmp -s $(REPORT_DIR)/$(TOP).power.toml signoff/$(TOP).power.toml || failed="$$failed power-sources"; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_DIR) 2>&1 | tee $(REPORT_DIR)/signoff.log || true; \
 	tail -1 $(REPORT_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed"
 
@@ -205,56 +219,113 @@ equivalence: $(PLACE_DIR)/$(TOP).def
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(PLACE_DIR),$(SYNTH_DIR)/stages)
 
 # Hand-off views
-# The GDS, the abstract, a timing view and the SPEF of each corner, the netlist and the constraints by mode.
-# Each timing view is written in a session of its own from the functional constraints without set_driving_cell.
+# The GDS, the abstract, the netlist, the SPEF of each corner, a timing view of each mode and corner, and the
+# constraints of each mode with their port budgets as numbers, so that they read without the sign-off command.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
-FINAL_DB = $(FINAL_DIR)/results/6_final.odb
+TCLSH ?= tclsh
 .PHONY: handoff handoff-check handoff-fails layout-picture
 
-handoff: $(FINAL_DIR)/$(TOP).gds
+# Final layout
+# FINAL_DB is the results/6_final.odb of the stage that finished the layout. The GDS, DEF and SPEF are taken
+# from the same stage's folder.
+FINAL_DB = $(ECO_DIR)/results/6_final.odb
+FINAL_STAGE = $(patsubst %/results/6_final.odb,%,$(FINAL_DB))
+
+# Constraints of the timing views
+# The views are written without set_driving_cell, which would count the port's driver into every arc from the
+# clock port. Shift mode leaves scan_en and test_mode free, so that their views give them arcs.
+# $(1) is the mode and $(2) the file written.
+handoff_free_shift = scan_en test_mode
+handoff_view_sdc = grep -v -e '^set_driving_cell' $(foreach port,$(handoff_free_$(1)),-e '^set_case_analysis 1 \[get_ports $(port)\]$$') \
+  constraints/$(TOP).$(1).sdc > $(2)
+
+# Constraints of a mode without its port budgets, for measuring the mean clock arrival
+# $(1) is the mode and $(2) the file written.
+handoff_unbudgeted_sdc = grep -v 'sdc\.tcl$$\|at_mean_arrival\|^set_input_delay\|^set_output_delay' constraints/$(TOP).$(1).sdc > $(2)
+
+# Stand-alone constraints of a mode from its mean clock arrival at every corner
+# $(1) is the mode, $(2) the folder of the arrivals and $(3) the file written.
+handoff_sdc = STAGE_SOURCE=constraints/$(TOP).$(1).sdc STAGE_OUTPUT=$(3) STAGE_DB=$(FINAL_DB) STAGE_GDS=$(FINAL_STAGE)/$(TOP).gds \
+  STAGE_SPEF=$(FINAL_STAGE)/$(TOP).spef STAGE_ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(2)/arrival_$(1)_$(corner).txt)" \
+  $(TCLSH) flow/handoff_sdc.tcl 2>&1 | tee $(2)/sdc_$(1).log
+
+handoff: $(FINAL_STAGE)/$(TOP).gds
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(FINAL_DIR)/$(TOP).gds constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/
+	cp $(FINAL_STAGE)/$(TOP).gds $(HANDOFF_DIR)/
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(FINAL_STAGE)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef;)
 	$(call handoff_views,$(HANDOFF_DIR),$(HANDOFF_WORK),$(FINAL_DB))
-	grep -v '^set_driving_cell' constraints/$(TOP).func.sdc > $(HANDOFF_WORK)/model.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_WORK),$(FINAL_DB),$(corner),$(HANDOFF_WORK)/model.sdc);)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_view_sdc,$(mode),$(HANDOFF_WORK)/view_$(mode).sdc);)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_timing,$(HANDOFF_DIR),$(HANDOFF_WORK),$(FINAL_DB),$(mode),$(corner),$(HANDOFF_WORK)/view_$(mode).sdc);))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_unbudgeted_sdc,$(mode),$(HANDOFF_WORK)/unbudgeted_$(mode).sdc);)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_arrival,$(HANDOFF_WORK),$(FINAL_DB),$(mode),$(corner),$(HANDOFF_DIR)/$(TOP)_$(corner).spef,$(HANDOFF_WORK)/unbudgeted_$(mode).sdc);))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode),$(HANDOFF_WORK),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc);)
 	$(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
 	@echo "handoff: views in $(HANDOFF_DIR), checked"
 
-# Checks of the hand-off views
+# Check of stand-alone constraints against the project's at one mode and corner
+# $(1) is the check folder, $(2) the stand-alone constraints, $(3) the mode, $(4) the corner, $(5) its SPEF and
+# $(6) the block's slacks under the project's constraints.
+handoff_sdc_check = $(call handoff_sdc_slacks,$(1)/alone_$(3)_$(4).txt,$(FINAL_DB),$(4),$(5),$(2)); \
+  STAGE_MODE=$(3) STAGE_CORNER=$(4) STAGE_SDC=$(2) STAGE_REFERENCE=$(6) STAGE_CANDIDATE=$(1)/alone_$(3)_$(4).txt \
+  STAGE_REPORT=$(1)/sdc_$(3)_$(4).txt $(TCLSH) flow/handoff_check_sdc.tcl 2>&1 | tee $(1)/sdc_$(3)_$(4).log
+
+# Checks of the hand-off views and constraints
 # The abstract must have the die's size, every port and the supply pins. Each timing view must repeat the
-# routed block's port timing and clock latency at its corner. $(1) is the folder of the views, $(2) that of the checks.
+# routed block's port timing and clock latency at its mode and corner. The stand-alone constraints must give the
+# block the port slacks of the project's constraints, for setup at SS and for hold at FF.
+# $(1) is the folder of the views, $(2) that of the checks.
+HANDOFF_SDC_CORNERS = ss ff
 define check_handoff
 	mkdir -p $(2)
-	grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay' constraints/$(TOP).func.sdc > $(2)/ports.sdc
-	$(call handoff_lef_check,$(2),$(1)/$(TOP).lef,$(1)/$(TOP).v,$(FINAL_DIR)/$(TOP).def)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_block_figures,$(2),$(FINAL_DB),$(corner),$(1)/$(TOP)_$(corner).spef,$(2)/ports.sdc);)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model_check,$(2),$(1)/$(TOP)_$(corner).lib,$(corner),$(1)/$(TOP).v,$(2)/ports.sdc,$(2)/block_$(corner).txt);)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_view_sdc,$(mode),$(2)/view_$(mode).sdc); \
+	  grep -v '^set_input_delay\|^set_output_delay' $(2)/view_$(mode).sdc > $(2)/ports_$(mode).sdc;)
+	$(call handoff_lef_check,$(2),$(1)/$(TOP).lef,$(1)/$(TOP).v,$(FINAL_STAGE)/$(TOP).def)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_block_figures,$(2),$(FINAL_DB),$(mode),$(corner),$(1)/$(TOP)_$(corner).spef,$(2)/ports_$(mode).sdc);))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_model_check,$(2),$(1)/$(TOP)_$(mode)_$(corner).lib,$(mode),$(corner),$(1)/$(TOP).v,$(2)/ports_$(mode).sdc,$(2)/block_$(mode)_$(corner).txt);))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	  $(call handoff_sdc_slacks,$(2)/project_$(mode)_$(corner).txt,$(FINAL_DB),$(corner),$(1)/$(TOP)_$(corner).spef,constraints/$(TOP).$(mode).sdc);\
+	  $(call handoff_sdc_check,$(2),$(1)/$(TOP)_$(mode).sdc,$(mode),$(corner),$(1)/$(TOP)_$(corner).spef,$(2)/project_$(mode)_$(corner).txt);))
 endef
 
 handoff-check:
 	$(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
 
-# The checks must fail on an abstract without a port and an M5 obstruction, and on an SS view without a port
-# and with a slower clock-to-output
+# The checks must fail on an abstract without a port and an M5 obstruction, on an SS view of each mode without a
+# port and with a slower clock-to-output, and on stand-alone constraints of each mode with one budget off by 10 ps
 handoff-fails: handoff-check
 	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
-	$(PYTHON) tests/handoff/make_bad.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_WORK)/bad
-	if $(call handoff_lef_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP).lef,$(HANDOFF_DIR)/$(TOP).v,$(FINAL_DIR)/$(TOP).def); then \
+	$(PYTHON) tests/handoff/make_bad.py $(HANDOFF_DIR) $(HANDOFF_WORK)/bad
+	if $(call handoff_lef_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP).lef,$(HANDOFF_DIR)/$(TOP).v,$(FINAL_STAGE)/$(TOP).def); then \
 	  echo "handoff-fails: the abstract check passed a bad abstract"; exit 1; fi
 	grep '^FAIL port cor_i\[3\] has no pin' $(HANDOFF_WORK)/bad/lef.txt
 	grep '^FAIL M5 is not blocked' $(HANDOFF_WORK)/bad/lef.txt
-	if $(call handoff_model_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP)_ss.lib,ss,$(HANDOFF_DIR)/$(TOP).v,$(HANDOFF_WORK)/check/ports.sdc,$(HANDOFF_WORK)/check/block_ss.txt); then \
-	  echo "handoff-fails: the view check passed a bad view"; exit 1; fi
-	grep '^FAIL port obs_q\[2\] has no pin' $(HANDOFF_WORK)/bad/model_ss.txt
-	grep '^FAIL cor_i\[3\] latest' $(HANDOFF_WORK)/bad/model_ss.txt
-	echo "handoff-fails: both checks failed on the bad views, as they must"
+	if $(call handoff_model_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP)_func_ss.lib,func,ss,$(HANDOFF_DIR)/$(TOP).v,$(HANDOFF_WORK)/check/ports_func.sdc,$(HANDOFF_WORK)/check/block_func_ss.txt); then \
+	  echo "handoff-fails: the view check passed a bad functional view"; exit 1; fi
+	grep '^FAIL port obs_q\[2\] has no pin' $(HANDOFF_WORK)/bad/model_func_ss.txt
+	grep '^FAIL cor_i\[3\] latest at clk' $(HANDOFF_WORK)/bad/model_func_ss.txt
+	if $(call handoff_model_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP)_shift_ss.lib,shift,ss,$(HANDOFF_DIR)/$(TOP).v,$(HANDOFF_WORK)/check/ports_shift.sdc,$(HANDOFF_WORK)/check/block_shift_ss.txt); then \
+	  echo "handoff-fails: the view check passed a bad shift view"; exit 1; fi
+	grep '^FAIL port scan_in\[3\] has no pin' $(HANDOFF_WORK)/bad/model_shift_ss.txt
+	grep '^FAIL scan_out\[5\] latest at clk' $(HANDOFF_WORK)/bad/model_shift_ss.txt
+	if $(call handoff_sdc_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP)_func.sdc,func,ss,$(HANDOFF_DIR)/$(TOP)_ss.spef,$(HANDOFF_WORK)/check/project_func_ss.txt); then \
+	  echo "handoff-fails: the constraints check passed bad functional constraints"; exit 1; fi
+	grep '^FAIL obs_i\[3\] setup' $(HANDOFF_WORK)/bad/sdc_func_ss.txt
+	if $(call handoff_sdc_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP)_shift.sdc,shift,ff,$(HANDOFF_DIR)/$(TOP)_ff.spef,$(HANDOFF_WORK)/check/project_shift_ff.txt); then \
+	  echo "handoff-fails: the constraints check passed bad shift constraints"; exit 1; fi
+	grep '^FAIL scan_in\[3\] hold' $(HANDOFF_WORK)/bad/sdc_shift_ff.txt
+	echo "handoff-fails: every check failed on its bad copy, as it must"
 
 # Picture of the final layout for the README
-layout-picture: $(FINAL_DIR)/$(TOP).gds
+layout-picture: $(ECO_DIR)/$(TOP).gds
 	mkdir -p $(BUILD)/layout_picture
-	$(call layout_picture,$(BUILD)/layout_picture,$(FINAL_DIR)/$(TOP).def,$(PROJECT)/doc/layout.png)
+	$(call layout_picture,$(BUILD)/layout_picture,$(ECO_DIR)/$(TOP).def,$(PROJECT)/doc/layout.png)
 	$(PYTHON) scripts/png_comment.py doc/layout.png "generated by make layout-picture from the final layout; do not edit"
 
 # Netlist simulations
@@ -268,8 +339,8 @@ FOUR_STATE_DIR = $(BUILD)/four_state
 SIM_STAGE ?= place
 sim_target_place = $(PLACE_DIR)/$(TOP).def
 sim_db_place = $(PLACE_DIR)/results/3_place.odb
-sim_target_final = $(FINAL_DIR)/$(TOP).gds
-sim_db_final = $(FINAL_DIR)/results/6_final.odb
+sim_target_final = $(ECO_DIR)/$(TOP).gds
+sim_db_final = $(ECO_DIR)/results/6_final.odb
 SIM_NETLIST = $(BUILD)/sim_netlist/$(SIM_STAGE)/$(TOP).v
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
@@ -343,7 +414,7 @@ four-state-fails: $(CELL_MODELS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GRID_DIR) $(PICTURE_DIR) $(CHECK_DIR) $(FLOW_CHECK_DIR) $(EARLY_DIR) $(BUILD)/equivalence
-	rm -rf $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(REPORT_DIR) $(SIGNOFF_DIR)
+	rm -rf $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(REPORT_DIR) $(SIGNOFF_DIR)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) $(BUILD)/layout_picture
 	rm -f $(SYNTH_DIR).sha256 $(FLOORPLAN_DIR).sha256 $(PLACE_DIR).sha256 $(GRID_DIR).sha256 $(PICTURE_DIR).sha256
-	rm -f $(CTS_DIR).sha256 $(GRT_DIR).sha256 $(ROUTE_DIR).sha256 $(FINAL_DIR).sha256
+	rm -f $(CTS_DIR).sha256 $(GRT_DIR).sha256 $(ROUTE_DIR).sha256 $(FINAL_DIR).sha256 $(ECO_DIR).sha256

@@ -7,8 +7,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/teaberry_orx.v"
-def = "$build/final/teaberry_orx.def"
-gds = "$build/final/teaberry_orx.gds"
+def = "$build/eco/teaberry_orx.def"
+gds = "$build/eco/teaberry_orx.gds"
 
 # macros with the project's own models, which replace a word on write
 [[macro]]
