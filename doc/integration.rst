@@ -1,86 +1,434 @@
 TEABERRY-ORX integration notes
 ==============================
 
-These notes are for the team that places two instances of ``teaberry_orx`` on the chip. Ports and
-registers are in *TEABERRY-ORX interface*, the function in *TEABERRY-ORX specification*.
+``teaberry_orx`` is a hard macro in ASAP7. The chip holds two instances, and each one sits between an
+observation receiver on its west edge, the transmit datapath on its north edge and the DPD adaptation engine
+on its east edge, with the APB, interrupt and test pins on its south edge. Ports and registers are specified
+in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 
-Placement and pins
-------------------
+The figures in these notes come from the whole sign-off pass on a clean checkout of commit ``88a733b``
+(*Whole sign-off pass*) and from the layout and reports of that run. A figure from any other run names it.
 
-The block is a rectangle of 1.5:1, long side north-south. Place it so that its west edge faces the
-observation receiver interface, its north edge the transmit datapath and its east edge the DPD engine.
-APB, interrupt and scan pins are on the south edge. The outline is fixed at RTL freeze.
+Outline and placement
+---------------------
 
-Signals route on M1 to M7 inside the block. M8 and M9 carry power only, and the chip's power mesh joins
-the block's M9 straps.
+The outline is a rectangle with its long side north-south. It was fixed at RTL freeze from the frozen
+netlist's area at a starting utilization of 54%, with the core at 1.5:1, and it will not change.
 
-Clocks and resets
------------------
+==============  ===================  ==============================================
+Item            Size (um)            Position (um)
+==============  ===================  ==============================================
+die (outline)   152.203 x 226.145    (0, 0) to (152.203, 226.145), 34,419.9 um2
+core            147.852 x 221.670    (2.160, 2.160) to (150.012, 223.830)
+==============  ===================  ==============================================
 
-``clk`` runs at 1.125 GHz and ``pclk`` at 100 MHz, asynchronous to each other. The transmit datapath and
-the DPD engine beside the block are balanced to a shared latency, which caps the block's clock insertion
-delay at 350 ps at SS. The timing model gives the clock latency at each port.
+The origin is the south-west corner of the outline, where the abstract puts its ``FOREIGN`` point, and x runs
+east and y north. Every coordinate in these notes is in the block's own coordinates.
 
-Hold ``rst_n`` low for at least 34 clk cycles and ``presetn`` for at least 3 pclk cycles. Both may be
-asserted at any time and in any order. After a core reset, calibrate ``CAPTURE_DELAY`` again, because the
-sample numbering of both streams restarts.
+Place both instances in R0 (N). Only R0 turns each pin edge to its neighbour and keeps the edge pins in their
+layers' preferred directions (M4 runs east-west, M5 north-south). It is also the only orientation that the
+block's IR analysis covered (see Power), so a mirrored or rotated instance needs that analysis to be run
+again.
 
-Port timing
------------
+Signals use M1 to M7 inside the block, and M8 and M9 carry power only. The abstract blocks M1 to M7 over the
+whole outline and gives the M8 and M9 straps as supply pins, so route no chip signal across the block on any
+layer.
 
-The budgets count from the mean clock arrival at the block's registers.
+Pins
+----
 
-=================  ===============  =======================================
-Interface          Budget (func)    Outside driver and load
-=================  ===============  =======================================
-obs_*              input 445 ps     BUFx4_ASAP7_75t_L, 5 fF
-ref_*              input 400 ps     BUFx4_ASAP7_75t_L, 5 fF
-cor_*              output 355 ps    BUFx4_ASAP7_75t_L, 5 fF
-APB, irq           4 ns             BUFx4_ASAP7_75t_L, 5 fF
-scan (shift)       4 ns             BUFx4_ASAP7_75t_L, 5 fF
-=================  ===============  =======================================
+Every port is registered at the edge, and no port feeds through. A pin is a rectangle on the outline, 0.084 x
+0.024 um on M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and south edges. On the west,
+east and north edges the pins stand in the order of the table, 0.096 um apart. The south-edge pins were placed
+toward the logic that they serve and are in no bus order. Ranges run from the first pin centre to the last, as
+the final DEF has them, and the abstract has the same 203 pins in the same places.
+
+=============  =====  =====  ===============================================  ======================
+Interface      Edge   Layer  Ports, from south or west                        Range (um)
+=============  =====  =====  ===============================================  ======================
+observation    west   M4     obs_i[0] to [15], obs_valid, clk, rst_n,         y 118.188 to 121.452
+                             obs_q[0] to [15]
+corrected      east   M4     cor_i[0] to [15], cor_valid, cor_q[0] to [15]    y 117.900 to 120.972
+reference      north  M5     ref_i[0] to [15], ref_valid, ref_q[0] to [15]    x 127.116 to 130.188
+APB and test   south  M5     see the next table                               x 18.924 to 86.316
+=============  =====  =====  ===============================================  ======================
+
+The clock pin ``clk`` is at y 119.820 and ``rst_n`` at y 119.916 on the west edge.
+
+==============================  ======================
+South-edge ports                x (um)
+==============================  ======================
+irq                             18.924
+presetn                         19.020
+pslverr                         23.628
+pready                          29.388
+psel                            29.868
+penable                         44.556
+pwrite                          48.684
+test_mode                       50.508
+pclk                            55.404
+scan_en                         74.508
+prdata[31:0]                    23.532 to 47.820
+paddr[11:0]                     46.476 to 83.532
+pwdata[31:0]                    46.956 to 85.932
+scan_in[7:0]                    21.228 to 86.220
+scan_out[7:0]                   22.860 to 86.316
+==============================  ======================
+
+``paddr[1:0]`` and ``pwdata[31:30]`` reach no register, because the registers are word addressed and no field
+uses bits 31 and 30.
 
 Power
 -----
 
-The power estimate is about 3 W/mm2, 45 mW of it in the 15 SRAMs (3 mW each, an estimate from their
-abstract models). The static IR-drop limit is 2% of 0.63 V (12.6 mV) per rail at SS.
+The block has one supply domain with the pins VDD (use POWER) and VSS (use GROUND). It has no power ring and
+expects the chip's bumps to feed its M9 straps from directly above.
 
-The block's IR analysis assumes this bump plan: each rail (VDD and VSS) on a 50 um bump array with 16 um
-pads, offset so that the two rails interleave, and each pad fed as the points of the block's M9 straps
-under it. Any other plan needs the analysis to be run again. On the routed layout the sign-off analysis gives
-1.46% on VDD and 1.40% on VSS at the worst alignment that the floorplan's own analysis found, within the
-limit, so the 50 um array serves and no 35 um pitch is needed. Note that the sign-off power charges each SRAM
-its Liberty power plus the 3 mW estimate, about 6.2 mW a macro, so the block draws about 105 mW at SS, most
-of it in the SRAMs.
+Supply pins and straps
+~~~~~~~~~~~~~~~~~~~~~~
 
-Test
-----
+The abstract gives VDD and VSS as the block's M8 and M9 straps. In the GDS only the M9 straps carry pin
+shapes.
 
-The block has eight scan chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz with
-``test_mode`` and ``scan_en`` high. Chains 0 to 6 are on clk and chain 7 on pclk. Every chain inverts,
-because ASAP7's scan flop has only QN. In functional mode hold ``test_mode`` and ``scan_en`` low, and the scan
-outputs are then 0. The SRAMs are not scanned.
+=====  ===========  =====  ======  ===============================  ========================
+Layer  Direction    Net    Straps  Strap centres (um)               Extent (um)
+=====  ===========  =====  ======  ===============================  ========================
+M9     north-south  VDD    18      x 7.21 to 144.91, every 8.1      y 2.151 to 223.839
+M9     north-south  VSS    19      x 3.16 to 148.96, every 8.1      y 2.151 to 223.839
+M8     east-west    VDD    27      y 7.21 to 217.81, every 8.1      x 5.588 to 146.532
+M8     east-west    VSS    28      y 3.16 to 221.86, every 8.1      x 2.160 to 149.960
+=====  ===========  =====  ======  ===============================  ========================
+
+Every strap is 2.0 um wide. VDD and VSS alternate, 4.05 um apart from centre to centre with 2.05 um of space
+between them. Below the mesh, M7 straps every 5.4 um a net, M5 and M6 straps and the M1 and M2 rails carry the
+current to the cells, and extra M5 straps join each SRAM's M4 supply pins.
+
+Bump connection
+~~~~~~~~~~~~~~~
+
+The block's IR analysis assumes that each rail has its own 50 um array of 16 um square pads, with the VSS
+array half a pitch off the VDD array in x and in y. In block coordinates the pad centres are these:
+
+=====  ====  ==========================  ==================================
+Rail   Pads  x of pad centres (um)       y of pad centres (um)
+=====  ====  ==========================  ==================================
+VDD    12    37.5, 87.5, 137.5           37.5, 87.5, 137.5, 187.5
+VSS    15    12.5, 62.5, 112.5           12.5, 62.5, 112.5, 162.5, 212.5
+=====  ====  ==========================  ==================================
+
+Place each instance so that the point 37.5 um east and 37.5 um north of its origin is the centre of a VDD
+bump. With your VSS array half a pitch off your VDD array, the VSS bumps then fall on the positions above.
+Each pad must connect down to every M9 strap of its own rail that it covers, along the whole 16 um. The
+analysis feeds each rail there as ideal sources at points 2 um apart on the centre line of each covered strap,
+256 points on VDD and 240 on VSS. The drop in the bumps, the package and the connection down to M9 is not in
+the figures below. It adds to the block's drop, so count both against the chip's supply budget.
+
+=====  ================  =============  ==============================================
+Rail   Worst drop        Limit          Worst node (um)
+=====  ================  =============  ==============================================
+VDD    9.22 mV (1.46%)   12.6 mV (2%)   u_cap_obs3.u_macro, M1 at (10.52, 202.99)
+VSS    8.85 mV (1.40%)   12.6 mV (2%)   u_cap_ref1.u_macro, M1 at (141.65, 202.61)
+=====  ================  =============  ==============================================
+
+Sign-off ran this one alignment of the arrays, the one that the floorplan's grid analysis had found worst
+for VDD. That analysis, with the estimated load, stepped the VDD array's origin over a whole pitch in 12.5 um
+steps and found at most 6.61 mV on VDD and 7.18 mV on VSS (*M7 straps for the drop at sign-off*). Sign-off's
+drop is within the limit on both rails, so the 50 um array serves and no 35 um pitch is needed.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes the power in functional mode at SS (0.63 V, 100 C) from the activity of the testbench's
+workload run, which captures, updates and swaps the taps at the 983.04/1125 valid ratio over 34,331.8 ns. The
+activity comes from a simulation without cell delays, so glitch power is left out. Every power figure is an
+estimate, because the SRAM models are abstract and have a typical view only.
+
+=======================  ==========
+Group                    Power (mW)
+=======================  ==========
+SRAMs (15)               92.41
+sequential cells         6.51
+clock network            3.03
+combinational cells      2.92
+total                    104.86
+=======================  ==========
+
+Of the total, 2.70 mW is leakage. Both rails carry the whole 104.86 mW, since the block has a single supply
+domain. The SRAM row charges each SRAM its Liberty power and also the specification's estimate of 3 mW for
+each SRAM. The per-instance power report gives only the Liberty part, which the next table lists. No report
+gives the sum for each SRAM.
+
+==================  ================  =====================
+SRAM                Macro             Liberty power (mW)
+==================  ================  =====================
+u_cap_obs0          fakeram_256x64    3.157
+u_cap_obs1          fakeram_256x64    3.157
+u_cap_obs2          fakeram_256x64    3.156
+u_cap_obs3          fakeram_256x64    3.156
+u_cap_ref0          fakeram_256x64    3.156
+u_cap_ref1          fakeram_256x64    3.157
+u_cap_ref2          fakeram_256x64    3.156
+u_cap_ref3          fakeram_256x64    3.156
+u_spec_obs0         fakeram7_256x34   3.157
+u_spec_obs1         fakeram7_256x34   3.174
+u_spec_ref0         fakeram7_256x34   3.165
+u_spec_ref1         fakeram7_256x34   3.183
+u_corr_pow          fakeram_256x128   3.161
+u_corr_ref          fakeram_256x128   3.163
+u_weight            fakeram_256x64    3.157
+==================  ================  =====================
+
+Each SRAM's figure holds 0.129 mW of leakage.
+
+Clocks
+------
+
+=======  ======  ==========  ========  =====================================
+Clock    Port    func        shift     Notes
+=======  ======  ==========  ========  =====================================
+clk      clk     1.125 GHz   100 MHz   core clock, west edge
+pclk     pclk    100 MHz     100 MHz   APB clock, south edge, asynchronous
+=======  ======  ==========  ========  =====================================
+
+The block was timed with a BUFx4_ASAP7_75t_L driving every input, the clocks included, and with 5 fF on every
+output. A different driver or load moves the port timing, which the timing views then give (see Hand-off
+views).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The clock report measures each clock from its port, through the port driver, to every flop and SRAM clock pin,
+with the 5% late derate. Insertion is the latest arrival and skew the spread of the late arrivals. clk reaches
+8,672 sinks (8,657 flops and the 15 SRAM clock pins) and pclk 84 flops.
+
+==========================  ========  ========  ========  ========
+Figure (ps)                 clk SS    clk FF    pclk SS   pclk FF
+==========================  ========  ========  ========  ========
+insertion                   261.6     155.0     93.4      59.6
+earliest arrival            231.7     135.0     90.0      57.0
+skew                        29.9      20.0      3.3       2.6
+mean arrival                242.6     144.2
+==========================  ========  ========  ========  ========
+
+The limits apply at SS, an insertion of at most 350 ps and a skew of at most 80 ps over every flop and SRAM
+clock pin. FF is reported and not judged. The transmit datapath and the DPD engine beside the block are
+balanced to a shared latency, which this cap protects. Balance your tree at the ``clk`` and ``pclk`` pins with
+the clock latency that the timing views give.
+
+The port budgets count from sign-off's own mean clock arrival at the registers. It is measured differently,
+midway between each register's early and late arrival, and reads lower than the clock report's mean.
+Sign-off also holds every port register within a window of that mean.
+
+=======  ========  ========  ========  ==============================================
+Clock    SS (ps)   TT (ps)   FF (ps)   Port registers, largest offset at SS
+=======  ========  ========  ========  ==============================================
+clk      200.9     152.0     125.6     99 registers, 7.6 ps (limit 44.45 ps)
+pclk     85.7      68.0      58.6      77 registers, 1.5 ps (limit 500 ps)
+=======  ========  ========  ========  ==============================================
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has a buffer of its own on the register tree, so it arrives with the registers around it.
+The offset is the late arrival less the mean late arrival of all clk sinks at that corner. At SS every SRAM
+clock pin arrives between 6.0 ps before and 14.7 ps after the mean, and at FF between 3.1 ps before and 8.9
+ps after it.
+
+==========================  ========  ========  ========  ========  ========  ========
+SRAM clock pin              SS late   SS early  SS from   FF late   FF early  FF from
+                            (ps)      (ps)      mean      (ps)      (ps)      mean
+==========================  ========  ========  ========  ========  ========  ========
+u_cap_obs0.u_macro/clk      236.6     206.4     -6.0      141.0     123.8     -3.1
+u_cap_obs1.u_macro/clk      242.5     213.0     -0.0      143.4     126.5     -0.8
+u_cap_obs2.u_macro/clk      257.3     224.7     +14.7     153.1     134.5     +8.9
+u_cap_obs3.u_macro/clk      246.4     217.2     +3.8      148.5     131.3     +4.3
+u_cap_ref0.u_macro/clk      245.1     212.8     +2.6      147.8     129.2     +3.6
+u_cap_ref1.u_macro/clk      252.4     219.8     +9.9      151.1     132.4     +6.9
+u_cap_ref2.u_macro/clk      247.0     214.3     +4.4      149.7     130.8     +5.5
+u_cap_ref3.u_macro/clk      252.2     219.6     +9.6      150.7     132.2     +6.5
+u_corr_pow.u_macro/clk      256.5     224.7     +14.0     148.8     131.1     +4.6
+u_corr_ref.u_macro/clk      247.7     217.5     +5.1      143.9     126.9     -0.3
+u_spec_obs0.u_macro/clk     251.6     220.2     +9.0      150.2     132.1     +6.0
+u_spec_obs1.u_macro/clk     250.4     219.1     +7.9      149.1     131.1     +4.9
+u_spec_ref0.u_macro/clk     253.5     221.7     +10.9     149.1     131.2     +4.9
+u_spec_ref1.u_macro/clk     245.8     216.7     +3.3      147.9     130.8     +3.7
+u_weight.u_macro/clk        240.8     211.8     -1.8      145.6     128.6     +1.4
+==========================  ========  ========  ========  ========  ========  ========
+
+Resets
+------
+
+=========  ======  ============================  ==================================================
+Reset      Clock   Minimum low time              A reset of this domain alone
+=========  ======  ============================  ==================================================
+rst_n      clk     34 clk cycles (3 pclk)        stops the stream, aborts a capture or an update,
+                                                 restores the identity taps and clears the core
+                                                 registers
+presetn    pclk    3 pclk cycles (30 ns)         resets the APB half of the register block and
+                                                 leaves the stream and the core registers as they
+                                                 are
+=========  ======  ============================  ==================================================
+
+Both resets are active low. They are asserted asynchronously and released through a two-flop synchronizer in
+their own domain, so clk and pclk must both run for the whole minimum time. rst_n lasts 3 pclk cycles so that
+the APB half always sees the core in reset. You can assert either reset at any time, alone or together and in
+any order, and no request from before them is performed once both have ended.
+
+After ``rst_n`` rises, samples in the first two clk cycles are dropped, ``cor_valid`` stays low for the first
+eight cycles, and the sample counters of both streams restart, so calibrate ``CAPTURE_DELAY`` again. Every APB
+transfer during a core reset ends with ``pslverr`` and read data 0, and so can a transfer in the first five pclk
+cycles after ``rst_n`` rises.
+
+The reset pins need no timing relation to the clocks. In functional mode the block bounds each path from
+``rst_n`` and ``presetn`` to its synchronizer to one core period (889 ps) without clock latency and checks no
+hold. In shift mode ``test_mode`` takes both past their synchronizers to the flops, and the bound is 4 ns. The
+four-state simulation of the placed netlist, with both resets at their minimum length from an unknown state,
+found no unknown control output over 30,110 clk and 2,679 pclk edges.
+
+Port timing
+-----------
+
+The budgets count from the block's mean clock arrival at its registers (see Clocks). Every input is driven by
+a BUFx4_ASAP7_75t_L and every output sees 5 fF.
+
+=============================================  =====  ==========  ==========
+Ports in functional mode                       Clock  Max (ps)    Min (ps)
+=============================================  =====  ==========  ==========
+obs_valid, obs_i, obs_q (input)                clk    445         0
+ref_valid, ref_i, ref_q (input)                clk    400         0
+cor_valid, cor_i, cor_q (output)               clk    355         0
+psel, penable, pwrite, paddr, pwdata (input)   pclk   4,000       0
+prdata, pready, pslverr, irq (output)          pclk   4,000       0
+rst_n, presetn                                 none   see Resets
+scan_in                                        none   held at 0
+scan_out                                       none   constant 0
+=============================================  =====  ==========  ==========
+
+In shift mode every port gets 4 ns in and out on its own clock. The stream ports and ``scan_in[6:0]`` and
+``scan_out[6:0]`` are on clk, and the APB ports, ``irq``, ``scan_in[7]`` and ``scan_out[7]`` on pclk.
+``test_mode`` and ``scan_en`` are constant in both modes and have no budget.
+
+Sign-off passed both modes at SS, TT and FF. The worst setup slack is +21.9 ps (functional mode, SS) and the
+worst hold slack +4.3 ps (FF, both modes). In shift mode the worst setup slack is +656.1 ps at SS.
+
+Scan test
+---------
+
+=======  ==========  ========  ==========  =========  ==============================================
+Mode     test_mode   scan_en   clk         pclk       Other pins
+=======  ==========  ========  ==========  =========  ==============================================
+func     0           0         1.125 GHz   100 MHz    scan_in held at 0, scan_out reads 0
+shift    1           1         100 MHz     100 MHz    rst_n and presetn high
+=======  ==========  ========  ==========  =========  ==============================================
+
+Hold ``test_mode`` and ``scan_en`` constant within each mode. In functional mode each chain reaches its
+``scan_out`` through a gate that ``test_mode`` enables, so the scan outputs stay at 0. In shift mode
+``scan_en`` opens every clock gate and holds the chip enable of every SRAM low, so shifting leaves the SRAM
+contents alone. The SRAMs are not scanned. The shift simulation held ``rst_n`` and ``presetn`` high, and no
+other setting of them was simulated in shift mode.
+
+Every flop is an SDFH scan flop, which has only a QN output, so every stage inverts and a chain with an odd
+number of flops inverts from ``scan_in`` to ``scan_out``. A bit set up at ``scan_in[n]`` before shift edge e
+leaves ``scan_out[n]`` after edge e + L - 1, where L is the chain's length. The chains were stitched by
+location after the first global placement, and no chain crosses a clock, so none needs a lockup latch.
+
+=======  =====  =======  ===========
+Chain    Clock  Flops    Inverting
+=======  =====  =======  ===========
+0        clk    1,236    no
+1        clk    1,237    yes
+2        clk    1,237    yes
+3        clk    1,236    no
+4        clk    1,237    yes
+5        clk    1,237    yes
+6        clk    1,237    yes
+7        pclk   84       no
+=======  =====  =======  ===========
+
+The chains hold all 8,741 flops, 8,657 on clk and 84 on pclk. The scan shift simulation shifted chains 0 to 6
+on clk with pclk stopped and then chain 7 on pclk with clk stopped, at 10 ns, and compared 257 or 258 bits
+at each ``scan_out`` without a mismatch.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, Liberty timing models for SS, TT and FF with the clock
-latency at each port, the netlist, the SPEF by corner and the SDC by mode into build/handoff/.
+``make handoff`` writes the views into the build folder's ``handoff/`` and checks them.
 
-Read the Liberty views with the functional SDC's 5% derates. Their clock-to-output arcs and clock latency
-leave out on-chip variation, while their setup and hold checks include it, so without the derates the
-outputs come out 5% early. Their clock latency also leaves out the port driver, so it reads lower than the
-block's own clock report (at SS 171.5 to 212.0 ps at the ports against an insertion of 261.6 ps measured from
-the driver). The views cover functional mode only: the scan ports have no arcs. The SDC files source
-``/opt/signoff/sdc.tcl`` for the mean clock arrival; replace those lines where that file is not installed.
+==============================  ===========================================================
+File                            Content
+==============================  ===========================================================
+``teaberry_orx.gds``            the final layout
+``teaberry_orx.lef``            the abstract
+``teaberry_orx.v``              the netlist
+``teaberry_orx_ss.spef``        parasitics of the routed wires at SS
+``teaberry_orx_tt.spef``        parasitics of the routed wires at TT
+``teaberry_orx_ff.spef``        parasitics of the routed wires at FF
+``teaberry_orx_func_ss.lib``    timing view of functional mode at SS (0.63 V, 100 C)
+``teaberry_orx_func_tt.lib``    timing view of functional mode at TT
+``teaberry_orx_func_ff.lib``    timing view of functional mode at FF
+``teaberry_orx_shift_ss.lib``   timing view of shift mode at SS, at 10 ns
+``teaberry_orx_shift_tt.lib``   timing view of shift mode at TT, at 10 ns
+``teaberry_orx_shift_ff.lib``   timing view of shift mode at FF, at 10 ns
+``teaberry_orx_func.sdc``       the block's constraints in functional mode
+``teaberry_orx_shift.sdc``      the block's constraints in shift mode
+==============================  ===========================================================
 
-==========  ============================  ============================  ============================
-Corner      obs_* setup / hold (ps)       ref_* setup / hold (ps)       cor_* clock to output (ps)
-==========  ============================  ============================  ============================
-SS          -16.9 / 113.9                 0.1 / 100.9                   334.3 to 511.4
-TT          -32.1 / 97.0                  -21.1 / 87.7                  245.0 to 360.2
-FF          -37.1 / 87.6                  -27.5 / 82.2                  195.4 to 273.9
-==========  ============================  ============================  ============================
+Read them as follows.
 
-These figures come from the views written from the layout of ``runs/grid_m7.rst`` (``runs/handoff.rst``).
+* The GDS holds the block with its standard cells merged. The three SRAM masters are empty cells, because the
+  kit's SRAMs are abstract models with no layout. Pin shapes are on datatype 251 and labels on datatype 2 of
+  M4, M5 and M9.
+* Read the abstract after the technology LEF. It is a ``CLASS BLOCK`` macro of the die's size with the 203
+  signal pins on its edges, VDD and VSS on the M8 and M9 straps, and an obstruction over the whole outline on
+  M1 to M7 and on the threshold-voltage layers. It has no antenna figures, since ASAP7 has no antenna rules.
+* The netlist leaves out tap, fill and decap cells and has no supply connections. Use it for the chip netlist
+  and for flat timing with the SPEF.
+* The SPEF files come from the kit's one set of extraction rules and differ only in the sixth significant
+  digit. Read the one of your corner onto the instance.
+* Each timing view gives the setup and hold time of every clocked input and the clock-to-output time of every
+  clocked output, counted from the edge at the clock pin, and the latency of clk and pclk to the registers as
+  clock tree paths. The functional views have no arcs on the scan ports, which that mode holds constant. The
+  shift views time every port at 10 ns.
+* The two constraint files need no other file. Their port delays are plain numbers that count from the edge
+  at the clock pin, because each one carries the block's mean clock arrival as the hand-off flow measured it on
+  the final layout. A table at the top of each file gives that arrival by clock and corner. Every ``-max``
+  delay uses the SS arrival and every ``-min`` delay the FF arrival. To time hold at SS or TT, take that
+  corner's rows instead, or input hold comes out pessimistic and output hold optimistic.
+
+The views carry their delay arcs and clock latency without on-chip variation, while their setup and hold
+checks include it. Time them with 5% derates on cell and net delays (early 0.95, late 1.05), as the block's own
+constraints do, and put no derate on their checks. Without the derates the clock-to-output reads 5% early
+(*Hand-off views of the final layout*). When you time the block flat from its netlist and SPEF, apply the
+block's own derates, 5% on cells and nets and 10% on the three SRAM masters (``fakeram_256x64``,
+``fakeram7_256x34`` and ``fakeram_256x128``), which have typical views only. Both constraint files set them.
+
+*Hand-off views of the final layout* records the check of the abstract and the functional views. The abstract
+had the die's size, a pin for each of the 203 ports with the netlist's direction, the supply pins on M8 and M9
+and the obstruction on M1 to M7. Each functional view, timed in a wrapper, agreed with the routed block on all
+181 clocked ports within 1 ps at SS, TT and FF (0.76 ps at most, at SS). Both checks failed, as they must, on a
+bad abstract and a bad view.
+
+Not checked
+-----------
+
+* The DRC deck ran on 74 of the die's 368 windows, as the sign-off command chooses on ASAP7, and the markers
+  of rules that stock blocks break too (101,905 of them) were not judged. No DRC or LVS ran on the hand-off
+  copy of the GDS, and no top level has routed to the abstract.
+* The SRAM timing and power rest on the kit's abstract, typical-only models and are estimates. Every corner's
+  view carries the SRAMs' typical timing, and the GDS has no SRAM layout.
+* Sign-off judged one alignment of the bump arrays. The floorplan's analysis found VSS worst at another one,
+  with the VDD array from (12.5, 12.5) um, and sign-off did not run it. That analysis charged each SRAM only
+  its 3 mW estimate and read 6.61 mV where sign-off read 9.22 mV at the same alignment. Current density in the
+  grid is not judged.
+* The scan shift and the four-state reset simulation ran on the netlist of the placed design, before the clock
+  tree and the hold buffers, and not on the final netlist. Capture with ``test_mode`` high and ``scan_en`` low
+  is not a timed mode, and no test patterns were generated or simulated.
+* The check of the views compares them with the layout tool's timing of the block, not with the sign-off
+  command's. It does not compare the setup arcs of ``rst_n`` and ``presetn``, and the views leave out path
+  exceptions with ``-through`` or ``-to``, which in these constraints bound only the crossings inside the
+  block. The record holds no check of the shift views or of the stand-alone constraint files.
+* Four conflicts of the interface can't be reached from the ports: a swap command in the cycle of the automatic
+  swap, a write to ``IRQ_STATUS`` in the cycle of a new event, a write to ``SATURATION`` in the cycle of a
+  saturated sample (checked only within bounds), and ``UPDATE_CYCLES`` holding at 65,535. Five mutants of the
+  RTL survive, and each changes no output at the ports. The testbench's list of misses gives the reason for
+  each.
