@@ -17,9 +17,15 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``signoff_clean.rst``         sign-off        +24.0     0.0       +6.5       0         0      8,346
 ``grid_m7.rst``               sign-off        +13.1     0.0       +3.6       0         0      8,335
 ``signoff_pass.rst``          sign-off        +13.1     0.0       +3.6       0         0      8,335
+``eco_stage.rst``             ECO             +20.7     0.0       +4.2       0         0      8,335
+``release_1_0.rst``           sign-off        +20.7     0.0       +4.2       0         0      8,335
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
 router's overflow in tracks after its last round, and DRC is the detailed router's violation count. Placed runs
 are timed at SS with ideal clocks. Routed runs give setup at SS and hold at the worse of SS and FF on extracted
-parasitics with propagated clocks (``flow/final_report.tcl``).
+parasitics with propagated clocks (``flow/final_report.tcl``). Up to ``signoff_pass.rst`` the parasitics are
+the router's own extraction, which leaves the cuts' resistance out. From ``eco_stage.rst`` on they are
+openroad's, the same as sign-off's, so the same layout reads +20.7 ps of setup and +4.2 ps of hold where it
+read +13.1 ps and +3.6 ps. Sign-off gave +21.9 ps and +4.3 ps for it throughout. The ECO row is the stage's own
+timing in both modes, before and after, which was the same. Release 1.0 is commit ``1de4519``.
