@@ -6,8 +6,8 @@ observation receiver on its west edge, the transmit datapath on its north edge a
 on its east edge, with the APB, interrupt and test pins on its south edge. Ports and registers are specified
 in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 
-The figures in these notes come from the whole sign-off pass on a clean checkout of commit ``88a733b``
-(*Whole sign-off pass*) and from the layout and reports of that run. A figure from any other run names it.
+The figures in these notes come from release 1.0, commit ``1de4519``, built from a clean clone (*Release
+1.0*), and from the layout and reports of that build. A figure from any other run names it.
 
 Outline and placement
 ---------------------
@@ -204,10 +204,10 @@ with the 5% late derate. Insertion is the latest arrival and skew the spread of 
 ==========================  ========  ========  ========  ========
 Figure (ps)                 clk SS    clk FF    pclk SS   pclk FF
 ==========================  ========  ========  ========  ========
-insertion                   261.6     155.0     93.4      59.6
-earliest arrival            231.7     135.0     90.0      57.0
-skew                        29.9      20.0      3.3       2.6
-mean arrival                242.6     144.2
+insertion                   226.0     141.9     94.2      64.4
+earliest arrival            207.2     128.2     90.8      61.3
+skew                        18.8      13.7      3.4       3.1
+mean arrival                217.2     135.1
 ==========================  ========  ========  ========  ========
 
 The limits apply at SS, an insertion of at most 350 ps and a skew of at most 80 ps over every flop and SRAM
@@ -231,28 +231,28 @@ SRAM clock pins
 
 Each SRAM clock pin has a buffer of its own on the register tree, so it arrives with the registers around it.
 The offset is the late arrival less the mean late arrival of all clk sinks at that corner. At SS every SRAM
-clock pin arrives between 6.0 ps before and 14.7 ps after the mean, and at FF between 3.1 ps before and 8.9
+clock pin arrives between 6.4 ps before and 5.4 ps after the mean, and at FF between 2.0 ps before and 5.2
 ps after it.
 
 ==========================  ========  ========  ========  ========  ========  ========
 SRAM clock pin              SS late   SS early  SS from   FF late   FF early  FF from
                             (ps)      (ps)      mean      (ps)      (ps)      mean
 ==========================  ========  ========  ========  ========  ========  ========
-u_cap_obs0.u_macro/clk      236.6     206.4     -6.0      141.0     123.8     -3.1
-u_cap_obs1.u_macro/clk      242.5     213.0     -0.0      143.4     126.5     -0.8
-u_cap_obs2.u_macro/clk      257.3     224.7     +14.7     153.1     134.5     +8.9
-u_cap_obs3.u_macro/clk      246.4     217.2     +3.8      148.5     131.3     +4.3
-u_cap_ref0.u_macro/clk      245.1     212.8     +2.6      147.8     129.2     +3.6
-u_cap_ref1.u_macro/clk      252.4     219.8     +9.9      151.1     132.4     +6.9
-u_cap_ref2.u_macro/clk      247.0     214.3     +4.4      149.7     130.8     +5.5
-u_cap_ref3.u_macro/clk      252.2     219.6     +9.6      150.7     132.2     +6.5
-u_corr_pow.u_macro/clk      256.5     224.7     +14.0     148.8     131.1     +4.6
-u_corr_ref.u_macro/clk      247.7     217.5     +5.1      143.9     126.9     -0.3
-u_spec_obs0.u_macro/clk     251.6     220.2     +9.0      150.2     132.1     +6.0
-u_spec_obs1.u_macro/clk     250.4     219.1     +7.9      149.1     131.1     +4.9
-u_spec_ref0.u_macro/clk     253.5     221.7     +10.9     149.1     131.2     +4.9
-u_spec_ref1.u_macro/clk     245.8     216.7     +3.3      147.9     130.8     +3.7
-u_weight.u_macro/clk        240.8     211.8     -1.8      145.6     128.6     +1.4
+u_cap_obs0.u_macro/clk      210.8     182.4     -6.4      133.3     116.1     -1.8
+u_cap_obs1.u_macro/clk      211.5     184.2     -5.7      133.0     116.4     -2.0
+u_cap_obs2.u_macro/clk      222.6     192.4     +5.4      138.6     120.8     +3.5
+u_cap_obs3.u_macro/clk      215.3     188.1     -1.9      136.9     120.1     +1.8
+u_cap_ref0.u_macro/clk      217.7     187.3     +0.5      136.9     118.8     +1.9
+u_cap_ref1.u_macro/clk      222.0     191.1     +4.8      140.2     121.7     +5.2
+u_cap_ref2.u_macro/clk      219.7     188.9     +2.5      139.1     120.5     +4.0
+u_cap_ref3.u_macro/clk      220.6     190.1     +3.4      138.8     120.6     +3.8
+u_corr_pow.u_macro/clk      222.4     192.4     +5.2      138.1     120.3     +3.0
+u_corr_ref.u_macro/clk      216.1     188.0     -1.1      133.1     116.5     -1.9
+u_spec_obs0.u_macro/clk     217.3     188.4     +0.1      136.0     118.6     +0.9
+u_spec_obs1.u_macro/clk     217.8     188.8     +0.6      136.7     119.1     +1.6
+u_spec_ref0.u_macro/clk     218.6     189.4     +1.4      134.3     117.4     -0.7
+u_spec_ref1.u_macro/clk     214.1     187.1     -3.1      135.7     119.2     +0.7
+u_weight.u_macro/clk        213.3     186.1     -3.9      134.7     118.2     -0.4
 ==========================  ========  ========  ========  ========  ========  ========
 
 Resets
@@ -282,7 +282,7 @@ cycles after ``rst_n`` rises.
 The reset pins need no timing relation to the clocks. In functional mode the block bounds each path from
 ``rst_n`` and ``presetn`` to its synchronizer to one core period (889 ps) without clock latency and checks no
 hold. In shift mode ``test_mode`` takes both past their synchronizers to the flops, and the bound is 4 ns. The
-four-state simulation of the placed netlist, with both resets at their minimum length from an unknown state,
+four-state simulation of the final netlist, with both resets at their minimum length from an unknown state,
 found no unknown control output over 30,110 clk and 2,679 pclk edges.
 
 Port timing
@@ -345,7 +345,8 @@ Chain    Clock  Flops    Inverting
 7        pclk   84       no
 =======  =====  =======  ===========
 
-The chains hold all 8,741 flops, 8,657 on clk and 84 on pclk. The scan shift simulation shifted chains 0 to 6
+The chains hold all 8,741 flops, 8,657 on clk and 84 on pclk. The scan shift simulation of the final netlist
+shifted chains 0 to 6
 on clk with pclk stopped and then chain 7 on pclk with clk stopped, at 10 ns, and compared 257 or 258 bits
 at each ``scan_out`` without a mismatch.
 
@@ -383,17 +384,23 @@ Read them as follows.
   M1 to M7 and on the threshold-voltage layers. It has no antenna figures, since ASAP7 has no antenna rules.
 * The netlist leaves out tap, fill and decap cells and has no supply connections. Use it for the chip netlist
   and for flat timing with the SPEF.
-* The SPEF files come from the kit's one set of extraction rules and differ only in the sixth significant
-  digit. Read the one of your corner onto the instance.
+* The three SPEF files are one extraction of the routed wires, since the kit has one set of extraction
+  rules. It is the same file that sign-off extracts. Read it onto the instance.
 * Each timing view gives the setup and hold time of every clocked input and the clock-to-output time of every
   clocked output, counted from the edge at the clock pin, and the latency of clk and pclk to the registers as
-  clock tree paths. The functional views have no arcs on the scan ports, which that mode holds constant. The
-  shift views time every port at 10 ns.
-* The two constraint files need no other file. Their port delays are plain numbers that count from the edge
-  at the clock pin, because each one carries the block's mean clock arrival as the hand-off flow measured it on
-  the final layout. A table at the top of each file gives that arrival by clock and corner. Every ``-max``
-  delay uses the SS arrival and every ``-min`` delay the FF arrival. To time hold at SS or TT, take that
-  corner's rows instead, or input hold comes out pessimistic and output hold optimistic.
+  clock tree paths. Use a functional view for functional timing and a shift view for scan shift, at its
+  corner.
+* In the functional views ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and have no arcs, and
+  ``scan_out`` is constant, so hold ``scan_en`` and ``test_mode`` at 0 at the top too. In the shift views
+  ``scan_en`` and ``test_mode`` are free. They have setup and hold arcs against clk and pclk, and ``test_mode``
+  also has an arc to ``scan_out``. Where they don't switch, hold them at 1 by case analysis, which removes only
+  their own arcs.
+* The two constraint files need no other file. Each budget is a number against the clock pin: an input delay is
+  the budget plus the block's clock arrival at its registers, and an output delay is the budget less it, as the
+  hand-off flow measured it on the final layout. The ``-max`` delays use SS figures and the ``-min`` delays FF
+  figures, so use them as they are for setup at SS and hold at FF. To time hold at SS or TT, take that corner's
+  figures from the table at the head of the file, or input hold comes out pessimistic and output hold
+  optimistic.
 
 The views carry their delay arcs and clock latency without on-chip variation, while their setup and hold
 checks include it. Time them with 5% derates on cell and net delays (early 0.95, late 1.05), as the block's own
@@ -402,11 +409,12 @@ constraints do, and put no derate on their checks. Without the derates the clock
 block's own derates, 5% on cells and nets and 10% on the three SRAM masters (``fakeram_256x64``,
 ``fakeram7_256x34`` and ``fakeram_256x128``), which have typical views only. Both constraint files set them.
 
-*Hand-off views of the final layout* records the check of the abstract and the functional views. The abstract
-had the die's size, a pin for each of the 203 ports with the netlist's direction, the supply pins on M8 and M9
-and the obstruction on M1 to M7. Each functional view, timed in a wrapper, agreed with the routed block on all
-181 clocked ports within 1 ps at SS, TT and FF (0.76 ps at most, at SS). Both checks failed, as they must, on a
-bad abstract and a bad view.
+*Release 1.0* records the checks of these views. The abstract had the die's size, a pin for each of the 203
+ports with the netlist's direction, the supply pins on M8 and M9 and the obstruction on M1 to M7. Each timing
+view, timed in a wrapper, agreed with the routed block at its mode and corner on every clocked port within
+1 ps (0.71 ps at most, shift mode at SS). The stand-alone constraints gave the routed block the same port
+slacks as the block's own constraints, for setup at SS and hold at FF in both modes. Every check failed, as it
+must, on a bad copy of its view.
 
 Not checked
 -----------
@@ -420,15 +428,15 @@ Not checked
   with the VDD array from (12.5, 12.5) um, and sign-off did not run it. That analysis charged each SRAM only
   its 3 mW estimate and read 6.61 mV where sign-off read 9.22 mV at the same alignment. Current density in the
   grid is not judged.
-* The scan shift and the four-state reset simulation ran on the netlist of the placed design, before the clock
-  tree and the hold buffers, and not on the final netlist. Capture with ``test_mode`` high and ``scan_en`` low
-  is not a timed mode, and no test patterns were generated or simulated.
-* The check of the views compares them with the layout tool's timing of the block, not with the sign-off
-  command's. It does not compare the setup arcs of ``rst_n`` and ``presetn``, and the views leave out path
-  exceptions with ``-through`` or ``-to``, which in these constraints bound only the crossings inside the
-  block. The record holds no check of the shift views or of the stand-alone constraint files.
-* Four conflicts of the interface can't be reached from the ports: a swap command in the cycle of the automatic
-  swap, a write to ``IRQ_STATUS`` in the cycle of a new event, a write to ``SATURATION`` in the cycle of a
-  saturated sample (checked only within bounds), and ``UPDATE_CYCLES`` holding at 65,535. Five mutants of the
-  RTL survive, and each changes no output at the ports. The testbench's list of misses gives the reason for
-  each.
+* Capture with ``test_mode`` high and ``scan_en`` low is not a timed mode, and no test patterns were
+  generated or simulated.
+* The check of the views compares them with the layout tool's timing of the block, which reads the same
+  extraction as sign-off. It does not compare the setup arcs of ``rst_n`` and ``presetn``, and the views leave
+  out path exceptions with ``-through`` or ``-to``, which in these constraints bound only the crossings inside
+  the block. The check of the stand-alone constraints compares port slacks at SS and FF with clock
+  reconvergence pessimism removal off. With it on, the block's own constraints give ports up to 9.0 ps more
+  setup slack and 8.4 ps more hold slack in functional mode, and up to 22.4 ps more setup slack in shift, which
+  no plain number can repeat, so the stand-alone files are the more conservative.
+* Four conflicts of the interface that the ports can't reach are proved on the unit that owns the resource,
+  not at the ports (*TEABERRY-ORX specification*, section Formal properties). Five mutants of the RTL
+  survive, and each changes no output at the ports. The testbench's list of misses gives the reason for each.
