@@ -399,8 +399,9 @@ Floorplan
 The outline is a rectangle of 1.5:1 with the long side north-south. From the estimated 7,000 um2 of cells
 and 10,629 um2 of macros at a starting utilization of 54%, the core is about 148 x 221 um. The outline is
 fixed at RTL freeze from the frozen netlist's area: 6,861 um2 of standard cells and 10,629 um2 of macros,
-which at 54% and 1.5:1 give a core of 147.85 x 221.67 um and a die of 152.20 x 226.15 um. In what follows x
-runs east from the west edge and y north from the south edge.
+which at 54% and 1.5:1 give a core of 147.85 x 221.67 um and a die of 152.20 x 226.15 um. That outline is a
+limit: the die area is at most 34,420 um2, and every later layout keeps the outline. In what follows x runs
+east from the west edge and y north from the south edge.
 
 ==============  ============  ==========================================================================
 Region          y (um)        Content
