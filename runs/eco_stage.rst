@@ -70,15 +70,29 @@ hold at FF, both modes              +4.24       +12.51
 ==================================  ==========  ==========
 
 It added 1,502 buffers (1,496 BUFx2 and 6 BUFx4, RVT), resized 459 BUFx2 to BUFx4, moved no cell in
-legalization, rerouted 3,793 nets and ended with 0 violations in the detailed router. The stage took 1 minute
+legalization, rerouted 3,793 nets and ended with 0 violations in the detailed router. The physical report
+then counted 5,996 hold buffers, 5.96% of the standard-cell area against 4.58% before, so 8 ps more of hold
+margin would cost a third more hold buffers, on top of the three quarters of the 4,494 that already feed SRAM
+inputs. The stage took 1 minute
 5 seconds, the incremental routing and the flow's final stages included. Raising 162 endpoints needed far
 more buffers than endpoints, because the repair also lifted every endpoint between 10 ps and its margin at
 both corners. A first try of the exercise before the barred cells were applied took HB1xp67 hold cells, which
 the flow bars, and was discarded.
 
+The exercise's layout then went through part of the sign-off command (``signoff run --only
+slack,electrical,routing,drc,lvs -j 8`` on that build, 10 minutes). All five checks passed, SIGNOFF PARTIAL as
+such a run gives, with +21.8 ps of setup at SS and +12.5 ps of hold at FF (+35.4 ps at SS)::
+
+  PASS  lvs          7 of 7 items passed, 132 s
+  PASS  electrical   13 of 13 items passed, 221 s
+  PASS  slack        36 of 36 items passed, 222 s
+  PASS  routing      6 of 6 items passed, 425 s
+  PASS  drc          3 of 3 items passed, 598 s
+  figures: wire_length_um=3.6803e+05 period_ns=0.889 setup_slack_ns=0.021779 hold_slack_ns=0.012511
+
 Not checked
 -----------
 
-The exercise's layout was not run through sign-off, so its DRC, LVS and antenna state rest on the router's
-own count. The comparison of the two timings covered the functional mode; shift mode has the same hold
-endpoints and was compared only through the worst figures above.
+The other checks of the sign-off command (bench, gate-level simulation, equivalence, IR drop and the rest) did
+not run on the exercise's layout. The comparison of the two timings covered the functional mode; shift mode
+has the same hold endpoints and was compared only through the worst figures above.

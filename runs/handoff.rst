@@ -1,7 +1,9 @@
 Hand-off views of the final layout
 ==================================
 
-This run wrote the hand-off views of the final layout of ``grid_m7.rst`` and checked them. It changed nothing
+This run wrote the hand-off views of the final layout of ``grid_m7.rst`` and checked them. The views have
+changed since: ``release_1_0.rst`` records the present ones, a timing view for each mode and corner and
+constraints that stand alone, extracted as sign-off extracts. It changed nothing
 in the layout, so it has no row in the table of runs. The layout was built before ``tools/flow.mk`` gained the
 hand-off commands, and the stage stamps hash that file, so make was told to take the final GDS as it stood::
 
