@@ -2,7 +2,8 @@ TEABERRY-ORX interface
 ======================
 
 This document gives every port and register of ``teaberry_orx`` and the outcome wherever two requests meet
-on one address or resource. The function behind them is in *TEABERRY-ORX specification*.
+on one address or resource. The function behind them is in *TEABERRY-ORX specification*. It describes
+revision 0x02 (release 1.1). What differs from revision 0x01 (release 1.0) is listed at the end.
 
 Ports
 -----
@@ -60,14 +61,15 @@ says otherwise. Reserved bits read 0 and ignore writes.
 =======  ===============  ====  ============  =============================================================
 Offset   Name             Acc   Reset         Fields
 =======  ===============  ====  ============  =============================================================
-0x000    ID               RO    see fields    [31:16] 0x7E0B part number, [15:8] 0x01 revision,
+0x000    ID               RO    see fields    [31:16] 0x7E0B part number, [15:8] 0x02 revision,
                                               [7:0] TAP_PAIRS
 0x004    CTRL             RW    0             [0] auto_update, [1] auto_swap, [2] bypass
 0x008    CMD              WO    0             [0] start_capture, [1] start_update, [2] swap, [3] abort;
                                               write 1 to act, reads 0
 0x00C    STATUS           RO    0             [0] busy, [3:1] phase, [4] shadow_owner, [5] shadow_ready,
                                               [6] capture_valid, [7] error, [8] active_set
-0x010    IRQ_STATUS       W1C   0             [0] capture_done, [1] update_done, [2] swap_done, [3] error
+0x010    IRQ_STATUS       W1C   0             [0] capture_done, [1] update_done, [2] swap_done, [3] error,
+                                              [4] saturation
 0x014    IRQ_ENABLE       RW    0             same bits as IRQ_STATUS
 0x018    CAPTURE_DELAY    RW    0             [10:0] signed delay D, -1024 to 1023
 0x01C    LAMBDA           RW    256           [23:0] regularization lambda, unsigned
@@ -92,6 +94,14 @@ update starts, so a flag left from an earlier update stays set until the load ph
 clears it. ``capture_valid`` is set when a capture
 completes and is cleared when a capture starts, by ``abort`` in the capture phase, and by a core reset.
 ``error`` is ``IRQ_STATUS.error``. ``active_set`` toggles at each swap and is 0 after a core reset.
+
+``IRQ_STATUS.saturation`` is set in every clk cycle in which the FIR saturates a corrected sample, whether
+or not ``SATURATION`` counts that sample (it does not at its ceiling of 65,535, nor in the cycle of a
+``SATURATION`` write), so that no clipped sample goes unreported. A write to ``SATURATION`` does not change
+``IRQ_STATUS``. Under ``CTRL.bypass`` the corrected sample is the observation sample unchanged and never
+saturates, so neither ``SATURATION`` nor ``IRQ_STATUS.saturation`` changes for a sample corrected in bypass.
+Both are 0 after a core reset, and a sample that arrives while the core is in reset is dropped and sets
+neither.
 
 ``UPDATE_CYCLES`` counts the clk cycles of the last update, from the first cycle of its forward phase to
 the last cycle of its load phase, both included. ``SINGULAR_BINS`` counts the bins that took the singular
@@ -168,8 +178,11 @@ a command in the cycle in which a unit completes    the command is judged first;
 auto swap and swap command in the same cycle        one swap
 swap command and a shadow write in one cycle        they can't meet: APB accesses reach the core one at a time
 write to IRQ_STATUS and a new event in one cycle    the event's bit is set, the other written bits are cleared
-write to SATURATION and a saturated sample          the count restarts at 0, that sample is not counted
-in one cycle
+write to IRQ_STATUS clearing bit 4 and a saturated  bit 4 stays set, the other written bits are cleared
+sample in one cycle
+write to SATURATION and a saturated sample          the count restarts at 0, that sample is not counted;
+in one cycle                                        ``IRQ_STATUS.saturation`` is set
+saturated sample with SATURATION at 65,535          the count stays at 65,535, ``IRQ_STATUS.saturation`` is set
 any transfer while the core is in reset             ends with ``pslverr`` and read data 0, nothing written
 transfer waiting when a core reset starts           ends within five pclk cycles of the reset's assertion with
                                                     ``pslverr``, unless the core had already answered it, in which
@@ -188,3 +201,22 @@ first stream cycles after a core reset ends         samples at the ports in the 
 
 Both resets may be asserted at any time, alone or together. After both have ended, no request from before
 them is performed.
+
+Revisions
+---------
+
+Revision 0x02 is release 1.1, made as a functional ECO on the layout of release 1.0. It adds an interrupt
+for clipped corrected samples, so that the DPD adaptation firmware can back off the observation gain
+without polling ``SATURATION``. It differs from revision 0x01 in these points alone:
+
+=====================  ==========================  ====================================================
+Item                   Revision 0x01               Revision 0x02
+=====================  ==========================  ====================================================
+``ID[15:8]``           0x01                        0x02
+``IRQ_STATUS[4]``      reserved, reads 0           saturation, W1C, set by every saturated sample
+``IRQ_ENABLE[4]``      reserved, reads 0           enable of the saturation interrupt
+``irq``                bits 3 to 0                 bits 4 to 0 of ``IRQ_STATUS & IRQ_ENABLE``
+=====================  ==========================  ====================================================
+
+``SATURATION``, the ports, their timing and every other register are as in revision 0x01. Scan chains 0 to 6
+are longer, since the two new flops join them (see the integration notes).

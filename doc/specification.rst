@@ -259,7 +259,8 @@ each tap is computed as ``a g + b q``, four real multiplies a tap pair, exact in
 * ``zr = sum of a_m gr[m] + b_m qr[m]`` and ``zi = sum of a_m gi[m] + b_m qi[m]``, in Q11,
 * ``cor = sat16((z + 1024) >>> 11)`` for I and Q.
 
-A corrected sample in which I or Q saturated increments ``SATURATION``. After a core reset the active set is
+A corrected sample in which I or Q saturated increments ``SATURATION``, and in revision 0x02 it also sets
+``IRQ_STATUS.saturation`` (see Revision 0x02 below). After a core reset the active set is
 the identity at tap ``TAP_CENTER``: ``h1[TAP_CENTER] = 2048`` (1.0), every other tap 0. With ``CTRL.bypass``
 the corrected sample is the newest observation sample, unchanged, with the same latency.
 
@@ -383,6 +384,30 @@ RTL freeze
 The RTL is frozen at the commit that shortened the FIR, solver and accumulator stages, with ``TAP_PAIRS`` at
 3 (49,934 logic cells without buffers and ties, 50,182 cells in all). After freeze an RTL change needs a
 reason from a report, a review or a failing test.
+
+Revision 0x02
+-------------
+
+Release 1.0 is revision 0x01. Release 1.1 is revision 0x02, which adds a saturation interrupt, so that the
+DPD adaptation firmware can back off the observation gain when the corrected stream clips, without polling
+``SATURATION``:
+
+* ``IRQ_STATUS[4]`` (saturation, W1C) is set in every clk cycle in which the FIR saturates a corrected
+  sample, including the samples that ``SATURATION`` does not count (at its ceiling of 65,535 and in the cycle
+  of a ``SATURATION`` write). A write to ``SATURATION`` does not change ``IRQ_STATUS``.
+* ``IRQ_ENABLE[4]`` enables it, and ``irq`` follows bit 4 as it follows the other bits.
+* A W1C write that clears bit 4 in the cycle of a saturated sample leaves it set, as for the other bits.
+* ``ID[15:8]`` reads 0x02.
+* As with ``SATURATION``, a sample corrected under ``CTRL.bypass`` never saturates and so never sets the bit,
+  and the bit is 0 after a core reset.
+
+The change came after RTL freeze and after the hand-off of release 1.0, so it is a functional ECO on the
+routed database of release 1.0. The frozen RTL in ``rtl/`` stays at revision 0x01, so that the build
+still makes release 1.0's database. The change to ``orx_regs_core`` is a patch in ``eco/``, with the
+testbench and formal files that it needs, and the build applies it to a copy. The ECO adds two registers,
+``irq_status[4]`` and ``irq_enable[4]``, and changes the next state of ``core_irq`` and of the response
+bits that the read multiplexer drives for ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves the ports,
+the outline, the pins and every other cell's place as they are.
 
 Test
 ----
