@@ -2,52 +2,60 @@
 
 SBY ?= sby
 PROPERTY_DIR = $(BUILD)/properties
+PROPERTY_SOURCE = $(PROJECT)
 PROPERTY_SETS = swap irq_status saturation update_cycles
 PROPERTY_TASKS = prove cover
 
-.PHONY: properties properties-fails
+.PHONY: properties properties-fails functional-eco-properties functional-eco-properties-fails
 
 # One task of a property set
 # $(1) is the set, $(2) the task, $(3) the RTL folder and $(4) the work folder, beside which the log is written.
+# The property files are read from formal/ under PROPERTY_SOURCE.
 # The command's status is the solver's verdict: 0 pass, 2 fail, 4 undecided, 8 time-out, 16 error.
-run_property = mkdir -p $(4) && FORMAL_DIR=$(PROJECT)/formal RTL_DIR=$(3) \
-  $(SBY) -f -j $(THREADS) -d $(4) $(PROJECT)/formal/$(1).sby $(2) > $(4).log 2>&1
+run_property = mkdir -p $(4) && FORMAL_DIR=$(PROPERTY_SOURCE)/formal RTL_DIR=$(3) \
+  $(SBY) -f -j $(THREADS) -d $(4) $(PROPERTY_SOURCE)/formal/$(1).sby $(2) > $(4).log 2>&1
 
 # Verdict and run time of a task, from its work folder
 property_verdict = awk '{ print $$1 " in " $$3 " s" }' $(1)/status 2>/dev/null || echo "no verdict"
 
-# Every proof and cover on the design's RTL
-properties:
+# Every proof and cover of every set on the RTL under PROPERTY_SOURCE
+define every_property
 	rm -rf $(PROPERTY_DIR)/design && mkdir -p $(PROPERTY_DIR)/design
 	@failed=""; \
 	for set in $(PROPERTY_SETS); do \
 	  for task in $(PROPERTY_TASKS); do \
 	    work=$(PROPERTY_DIR)/design/$$set/$$task; \
-	    echo "properties: $$set $$task running"; \
-	    if $(call run_property,$$set,$$task,$(PROJECT)/rtl,$$work); then status=pass; else status=fail; failed="$$failed $$set/$$task"; fi; \
-	    echo "properties: $$set $$task $$status, $$($(call property_verdict,$$work))"; \
+	    echo "$@: $$set $$task running"; \
+	    if $(call run_property,$$set,$$task,$(PROPERTY_SOURCE)/rtl,$$work); then status=pass; else status=fail; failed="$$failed $$set/$$task"; fi; \
+	    echo "$@: $$set $$task $$status, $$($(call property_verdict,$$work))"; \
 	  done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "properties: failed:$$failed"; exit 1; fi; \
-	echo "properties: every proof and cover passed"
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi; \
+	echo "$@: every proof and cover passed"
+endef
 
 # Copy of the RTL for a wrong design
-# $(1) is the set whose property the copy must fail.
+# $(1) names the copy, after the set whose property it must fail.
 define wrong_copy
 	rm -rf $(PROPERTY_DIR)/wrong/$(1) && mkdir -p $(PROPERTY_DIR)/wrong/$(1)
-	cp --parents $(RTL_FILES) $(PROPERTY_DIR)/wrong/$(1)/
+	cd $(PROPERTY_SOURCE) && cp --parents $(RTL_FILES) $(PROPERTY_DIR)/wrong/$(1)/
 endef
 
 # Bounded check of a wrong copy, which must end in a counterexample
-# $(1) is the set. Only status 2 counts, since an error or a time-out shows nothing about the property.
+# $(1) is the set and $(2), where a set has several copies, the copy. Only status 2 counts, since an error or a
+# time-out shows nothing about the property.
 define expect_failure
-	echo "properties-fails: $(1) bmc running on the wrong copy"
-	status=0; $(call run_property,$(1),bmc,$(PROPERTY_DIR)/wrong/$(1)/rtl,$(PROPERTY_DIR)/wrong/$(1)/bmc) || status=$$?; \
+	echo "$@: $(or $(2),$(1)) bmc running on the wrong copy"
+	status=0; $(call run_property,$(1),bmc,$(PROPERTY_DIR)/wrong/$(or $(2),$(1))/rtl,$(PROPERTY_DIR)/wrong/$(or $(2),$(1))/bmc) || status=$$?; \
 	if [ $$status -ne 2 ]; then \
-	  echo "properties-fails: $(1) gave status $$status on its wrong copy, not a counterexample"; exit 1; fi
-	grep -h 'Assert failed in' $(PROPERTY_DIR)/wrong/$(1)/bmc.log | sed 's/.*Assert failed/properties-fails: $(1) assert failed/'
-	echo "properties-fails: $(1) failed on its wrong copy, as it must"
+	  echo "$@: $(or $(2),$(1)) gave status $$status on its wrong copy, not a counterexample"; exit 1; fi
+	grep -h 'Assert failed in' $(PROPERTY_DIR)/wrong/$(or $(2),$(1))/bmc.log | sed 's/.*Assert failed/$@: $(or $(2),$(1)) assert failed/'
+	echo "$@: $(or $(2),$(1)) failed on its wrong copy, as it must"
 endef
+
+# Every proof and cover on the design's RTL
+properties:
+	$(every_property)
 
 # Each property must fail on a copy of the RTL that breaks the outcome it checks
 properties-fails:
@@ -87,3 +95,51 @@ properties-fails:
 	$(call expect_failure,update_cycles)
 
 	echo "properties-fails: every property failed on its wrong copy, as it must"
+
+# Properties of the functional ECO
+# The same sets run on the patched copy of rtl/ and formal/, which the patches in eco/ make.
+functional-eco-properties functional-eco-properties-fails: private PROPERTY_DIR = $(FECO_DIR)/properties
+functional-eco-properties functional-eco-properties-fails: private PROPERTY_SOURCE = $(FECO_SOURCE)
+
+functional-eco-properties: functional-eco-source
+	$(every_property)
+
+functional-eco-properties-fails: functional-eco-source
+	rm -rf $(PROPERTY_DIR)/wrong && mkdir -p $(PROPERTY_DIR)/wrong
+
+# Clear after setting, as in the release 1.0 copy, so the checks of bits 3 to 0 still fail
+	$(call wrong_copy,irq_status)
+	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i 's/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= (irq_status | irq_events) \& ~irq_cleared;/' \
+	  $(PROPERTY_DIR)/wrong/irq_status/rtl/orx_regs_core.sv
+	grep -q 'irq_status <= (irq_status | irq_events) & ~irq_cleared;' $(PROPERTY_DIR)/wrong/irq_status/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status)
+
+# Let a clearing write win over a saturated sample for bit 4 only
+	$(call wrong_copy,irq_status_clear_wins)
+	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i "s/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= (irq_status \& ~irq_cleared) | (irq_events \& ~{irq_cleared[4], 4'd0});/" \
+	  $(PROPERTY_DIR)/wrong/irq_status_clear_wins/rtl/orx_regs_core.sv
+	grep -q "irq_status <= (irq_status & ~irq_cleared) | (irq_events & ~{irq_cleared\[4\], 4'd0});" \
+	  $(PROPERTY_DIR)/wrong/irq_status_clear_wins/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_clear_wins)
+
+# Drop the clearing write in the cycle of a saturated sample, so the other written bits stay set
+	$(call wrong_copy,irq_status_write_dropped)
+	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i "s/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= fir_saturated ? (irq_status | irq_events) : ((irq_status \& ~irq_cleared) | irq_events);/" \
+	  $(PROPERTY_DIR)/wrong/irq_status_write_dropped/rtl/orx_regs_core.sv
+	grep -q 'irq_status <= fir_saturated ? (irq_status | irq_events) : ((irq_status & ~irq_cleared) | irq_events);' \
+	  $(PROPERTY_DIR)/wrong/irq_status_write_dropped/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_write_dropped)
+
+# Set bit 4 only for the samples that SATURATION counts, which misses the one in the cycle of a SATURATION write
+	$(call wrong_copy,irq_status_counted_only)
+	grep -q '^  assign irq_events = {fir_saturated, event_error, ' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i "s/^  assign irq_events = {fir_saturated, event_error, /  assign irq_events = {fir_saturated \& (saturation != 16'hFFFF) \& ~(write \& (access_address == ADDRESS_SATURATION)), event_error, /" \
+	  $(PROPERTY_DIR)/wrong/irq_status_counted_only/rtl/orx_regs_core.sv
+	grep -q "assign irq_events = {fir_saturated & (saturation != 16'hFFFF) & ~(write & (access_address == ADDRESS_SATURATION)), " \
+	  $(PROPERTY_DIR)/wrong/irq_status_counted_only/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_counted_only)
+
+	echo "$@: every property failed on its wrong copy, as it must"
