@@ -148,7 +148,8 @@ define run_eco
 	$(foreach mode,func shift,$(call eco_timing,$(1)/reports,$(2)/results/6_final.odb,$(2)/$(TOP).spef,$(mode),before);)
 	STAGE_DB=$(2)/results/6_final.odb STAGE_SPEF=$(2)/$(TOP).spef STAGE_SDC=$(FLOW_SDC) STAGE_REPORTS=$(1)/reports \
 	  STAGE_ECO_DB=$(1)/results/5_route.odb STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_DONT_USE="$(FLOW_DONT_USE_CELLS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LOCK_CELLS=$(ECO_LOCK_CELLS) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  $(call run_layout_script,$(PROJECT)/flow/eco.tcl,$(1)/logs/eco.log)
 	if [ "$$(cat $(1)/reports/eco_changed)" = 1 ]; then \
 	  cp $(2)/results/5_route.sdc $(1)/results/ && $(call orfs,$(1)) do-finish do-gds; \
@@ -158,6 +159,36 @@ define run_eco
 	$(call finish_layout,$(1))
 	$(foreach mode,func shift,$(call eco_timing,$(1)/reports,$(1)/results/6_final.odb,$(1)/$(TOP).spef,$(mode),after);)
 	$(PYTHON) $(PROJECT)/scripts/eco_summary.py $(1)/reports
+endef
+
+# Register inputs whose function differs between the patched and the frozen netlist
+# eqcheck pairs the registers by name and compares each one's next state. With new registers the run ends
+# undecided (exit 2), and its diagnosis lists the points that differ; tools/differing_points.py reads it and
+# stops on anything else. eqcheck refuses paths through links, so it runs in the folder's real path.
+# $(1) is the work folder, $(2) the patched netlist, $(3) the frozen netlist and $(4) the list written.
+define compare_netlists
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/patched.v
+	cp $(3) $(1)/in/frozen.v
+	cd $$(realpath $(1)) && status=0 && { $(EQCHECK) in/patched.v in/frozen.v --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  --paired --clock clk --clock pclk --threads $(THREADS) --wall 1800 --report report.json --log eqcheck_detail.log \
+	  > eqcheck.log 2>&1 || status=$$?; } && cat eqcheck.log && echo "compare_netlists: eqcheck exit $$status"
+	$(PYTHON) $(PROJECT)/tools/differing_points.py $(1)/report.json $(4)
+endef
+
+# Functional ECO on a routed database
+# The cones of the patched netlist go into the layout, the touched nets are rerouted incrementally, and the
+# flow's finishing steps, the GDS and the extraction follow.
+# $(1) is the stage's folder, $(2) the folder of the start layout and $(3) the cones.
+define run_functional_eco
+	rm -rf $(1) && mkdir -p $(1)/results $(1)/reports $(1)/logs
+	STAGE_DB=$(2)/results/6_final.odb STAGE_SPEF=$(2)/$(TOP).spef STAGE_SDC=$(FLOW_SDC) STAGE_CONES=$(3) \
+	  STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_REPORTS=$(1)/reports STAGE_ECO_DB=$(1)/results/5_route.odb \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(call run_layout_script,$(PROJECT)/flow/functional_eco.tcl,$(1)/logs/functional_eco.log)
+	cp $(2)/results/6_final.sdc $(1)/results/5_route.sdc
+	$(call orfs,$(1)) do-finish do-gds
+	$(call finish_layout,$(1))
 endef
 
 # Power-grid analysis of the floorplan
