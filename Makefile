@@ -7,7 +7,9 @@ SHELL = /bin/bash
 PROJECT := $(abspath .)
 BUILD := $(PROJECT)/build
 TOP = teaberry_orx
-THREADS ?= 4
+# Thread count of every tool
+# The layout repeats exactly only at one thread count, and release 1.0's database was built at 8.
+THREADS ?= 8
 PYTHON ?= python3
 DESIGN_JSON ?= design.json
 FLOW_SDC = $(PROJECT)/constraints/teaberry_orx.flow.sdc
@@ -29,7 +31,18 @@ GRT_DIR = $(BUILD)/grt
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 ECO_DIR = $(BUILD)/eco
-REPORT_DIR = $(BUILD)/reports
+
+# Layout that the own checks, the hand-off views and the picture read
+# release is the layout of release 1.0 (the post-route ECO stage's), and eco that of the functional ECO of
+# release 1.1. Each has its own folders of reports, simulations and views.
+LAYOUT ?= release
+LAYOUT_DIR_release = $(ECO_DIR)
+LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
+LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
+layout_suffix_release =
+layout_suffix_eco = _eco
+LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
+REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
 GRID_DIR = $(BUILD)/grid
 PICTURE_DIR = $(BUILD)/picture
 CHECK_DIR = $(BUILD)/check_floorplan
@@ -118,29 +131,113 @@ $(ECO_DIR).sha256: FORCE | $(FINAL_DIR)/$(TOP).gds
 $(ECO_DIR)/$(TOP).gds: $(ECO_DIR).sha256
 	$(call run_eco,$(ECO_DIR),$(FINAL_DIR))
 
+# Release 1.0 database
+# The functional ECO starts from the routed database of release 1.0, which the frozen RTL and scripts rebuild.
+# The checksum of its final DEF is recorded beside the release, and a mismatch stops the ECO.
+RELEASE_1_0_SHA256 = runs/release_1_0.sha256
+.PHONY: release-1-0-check functional-eco-source functional-eco-synth functional-eco
+release-1-0-check: $(ECO_DIR)/$(TOP).gds
+	cd $(ECO_DIR) && sha256sum $(TOP).def | tee $(ECO_DIR)/$(TOP).def.sha256
+	@if cmp -s $(ECO_DIR)/$(TOP).def.sha256 $(RELEASE_1_0_SHA256); then \
+	  echo "release-1-0-check: the rebuilt database equals release 1.0"; \
+	else echo "release-1-0-check: the rebuilt database differs from release 1.0 ($(RELEASE_1_0_SHA256))"; exit 1; fi
+
+# Patched sources of the functional ECO
+# A copy of the frozen RTL, testbench and formal files, with every patch in eco/ applied in order, and a design
+# description that names the copy. The bench's vectors stay in tests/.
+FECO_DIR := $(BUILD)/functional_eco
+FECO_SOURCE := $(FECO_DIR)/source
+FECO_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(FECO_SOURCE)))
+FECO_PATCHES = $(sort $(wildcard eco/*.patch))
+FECO_DESIGN_JSON = $(FECO_SOURCE)/design.json
+FECO_RTL_FILES := $(addprefix $(FECO_SOURCE_REL)/,$(RTL_FILES))
+FECO_SOURCE_INPUTS = $(FECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv formal/*) \
+  scripts/eco_design.py
+functional-eco-source: $(FECO_DESIGN_JSON)
+$(FECO_SOURCE).sha256: FORCE
+	@$(STAMP) $@ $(FECO_SOURCE_INPUTS)
+$(FECO_DESIGN_JSON) $(FECO_RTL_FILES) &: $(FECO_SOURCE).sha256
+	rm -rf $(FECO_SOURCE) && mkdir -p $(FECO_SOURCE)
+	cp -r rtl tb formal $(FECO_SOURCE)/
+	for patch in $(FECO_PATCHES); do echo "functional-eco-source: applying $$patch"; patch -d $(FECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(FECO_SOURCE_REL) $(FECO_DESIGN_JSON)
+
+# Synthesis of the patched RTL with the frozen synthesis script
+FECO_SYNTH_DIR = $(FECO_DIR)/synth
+FECO_SYNTH_INPUTS = $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
+functional-eco-synth: $(FECO_SYNTH_DIR)/$(TOP).v
+$(FECO_SYNTH_DIR).sha256: FORCE | $(FECO_DESIGN_JSON)
+	@$(STAMP) $@ $(FECO_SYNTH_INPUTS)
+$(FECO_SYNTH_DIR)/$(TOP).v: RTL_FILES = $(FECO_RTL_FILES)
+$(FECO_SYNTH_DIR)/$(TOP).v: $(FECO_SYNTH_DIR).sha256
+	$(call run_synthesis,$(FECO_SYNTH_DIR))
+
+# Cones of the new and changed registers
+# The register inputs whose function differs are found by comparing the patched netlist with the frozen one,
+# and the script adds every register whose cone reads a new one.
+FECO_CONES_DIR = $(FECO_DIR)/cones
+FECO_CONES_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FECO_SYNTH_DIR)/$(TOP).v scripts/eco_cones.py tools/differing_points.py tools/flow.mk \
+  THREADS=$(THREADS)
+$(FECO_CONES_DIR).sha256: FORCE | $(SYNTH_DIR)/$(TOP).v $(FECO_SYNTH_DIR)/$(TOP).v
+	@$(STAMP) $@ $(FECO_CONES_INPUTS)
+$(FECO_CONES_DIR)/cones.tcl: $(FECO_CONES_DIR).sha256
+	rm -rf $(FECO_CONES_DIR) && mkdir -p $(FECO_CONES_DIR)
+	$(call compare_netlists,$(FECO_DIR)/compare,$(FECO_SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/$(TOP).v,$(FECO_CONES_DIR)/differ.txt)
+	$(PYTHON) scripts/eco_cones.py --lef $(CELL_LEFS) $(SRAM_LEFS) --frozen $(SYNTH_DIR)/$(TOP).v \
+	  --patched $(FECO_SYNTH_DIR)/$(TOP).v --differ $(FECO_CONES_DIR)/differ.txt --cones $@ --report $(FECO_CONES_DIR)/cones.txt
+
+# The cones in the routed database of release 1.0
+# Only if the rebuilt database equals the release's. New cells go into free sites with every start cell locked,
+# the new flops join the clock and scan of the flops beside them, dead gates are swept and the touched nets are
+# rerouted incrementally.
+FECO_PATCH_DIR = $(FECO_DIR)/patch
+FECO_PATCH_INPUTS = $(ECO_DIR)/results/6_final.odb $(ECO_DIR)/$(TOP).spef $(ECO_DIR)/$(TOP).def.sha256 $(FECO_CONES_DIR)/cones.tcl $(FLOW_SDC) \
+  flow/functional_eco.tcl flow/route_layers.tcl flow/config.mk flow/upper_layers_rc.tcl flow/final_report.tcl \
+  flow/extract.tcl flow/via_resistance.tcl tools/flow.mk THREADS=$(THREADS)
+$(FECO_PATCH_DIR).sha256: FORCE | $(FECO_CONES_DIR)/cones.tcl release-1-0-check
+	@$(STAMP) $@ $(FECO_PATCH_INPUTS)
+$(FECO_PATCH_DIR)/$(TOP).gds: $(FECO_PATCH_DIR).sha256
+	$(call run_functional_eco,$(FECO_PATCH_DIR),$(ECO_DIR),$(FECO_CONES_DIR)/cones.tcl)
+
+# The post-route repair stage on the patched layout, with the start cells locked
+FECO_REPAIR_DIR = $(FECO_DIR)/repair
+FECO_REPORT_DIR = $(FECO_DIR)/reports
+FECO_REPAIR_INPUTS = $(FECO_PATCH_DIR)/results/6_final.odb $(FECO_PATCH_DIR)/$(TOP).spef $(ECO_INPUTS)
+$(FECO_REPAIR_DIR).sha256: FORCE | $(FECO_PATCH_DIR)/$(TOP).gds
+	@$(STAMP) $@ $(FECO_REPAIR_INPUTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LOCK_CELLS=1
+$(FECO_REPAIR_DIR)/$(TOP).gds: ECO_LOCK_CELLS = 1
+$(FECO_REPAIR_DIR)/$(TOP).gds: $(FECO_REPAIR_DIR).sha256
+	$(call run_eco,$(FECO_REPAIR_DIR),$(FECO_PATCH_DIR))
+	rm -rf $(FECO_REPORT_DIR) && mkdir -p $(FECO_REPORT_DIR)
+	$(foreach mode,func shift,$(call eco_timing,$(FECO_REPORT_DIR),$(ECO_DIR)/results/6_final.odb,$(ECO_DIR)/$(TOP).spef,$(mode),before);)
+	$(foreach mode,func shift,$(call eco_timing,$(FECO_REPORT_DIR),$(FECO_REPAIR_DIR)/results/6_final.odb,$(FECO_REPAIR_DIR)/$(TOP).spef,$(mode),after);)
+	$(PYTHON) scripts/eco_summary.py $(FECO_REPORT_DIR) $(FECO_PATCH_DIR)/reports/functional_eco.txt $(FECO_REPAIR_DIR)/reports/eco_changes.txt
+
+functional-eco: $(FECO_REPAIR_DIR)/$(TOP).gds
+
 # Clock tree at SS and FF: insertion, skew and the arrival at each SRAM
-clock-report: $(ECO_DIR)/$(TOP).gds
+clock-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
-	$(call clock_report,$(REPORT_DIR),$(ECO_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(ECO_DIR)/$(TOP).spef)
-	$(call clock_report,$(REPORT_DIR),$(ECO_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(ECO_DIR)/$(TOP).spef)
+	$(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
+	$(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
 
 # The report must fail on a layout with one SRAM clocked from the clock port
-clock-report-fails: $(ECO_DIR)/$(TOP).gds
+clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)/bad_clock
-	$(call make_bad_layout,$(PROJECT)/tests/clock/make_bad.tcl,$(ECO_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_clock/bad.odb)
+	$(call make_bad_layout,$(PROJECT)/tests/clock/make_bad.tcl,$(LAYOUT_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_clock/bad.odb)
 	if $(call clock_report,$(REPORT_DIR)/bad_clock,$(REPORT_DIR)/bad_clock/bad.odb,slow,$(SLOW_LIBS)); then \
 	  echo "clock-report-fails: the report passed a bad layout"; exit 1; \
 	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
 
 # Hold-buffer area, SLVT share, utilization and pin sides
-physical-report: $(ECO_DIR)/$(TOP).gds
+physical-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
-	$(call physical_report,$(REPORT_DIR),$(ECO_DIR)/results/6_final.odb)
+	$(call physical_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb)
 
 # The report must fail on a layout turned to SLVT with an output pin on the wrong edge
-physical-report-fails: $(ECO_DIR)/$(TOP).gds
+physical-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)/bad_physical
-	$(call make_bad_layout,$(PROJECT)/tests/physical/make_bad.tcl,$(ECO_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_physical/bad.odb)
+	$(call make_bad_layout,$(PROJECT)/tests/physical/make_bad.tcl,$(LAYOUT_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_physical/bad.odb)
 	if $(call physical_report,$(REPORT_DIR)/bad_physical,$(REPORT_DIR)/bad_physical/bad.odb); then \
 	  echo "physical-report-fails: the report passed a bad layout"; exit 1; \
 	else echo "physical-report-fails: the report failed on the bad layout, as it must"; fi
@@ -150,22 +247,34 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
 
 # Sign-off
-# The layout is rebuilt where its inputs changed, then the sign-off command and the project's own checks run.
-# The scan shift and the four-state check simulate the final netlist.
-# Every check runs, and the target fails where any fails or the verdict is not SIGNOFF PASS.
+# Both layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, and the
+# functional ECO of release 1.1 on it. Each is signed off with its own configuration, and the project's own
+# checks run on each (the scan shift and the four-state check simulate its final netlist). Every check runs,
+# and the target fails where any fails or a verdict is not SIGNOFF PASS. RECORD=1 records the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
+FECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-eco
 OWN_CHECKS = clock-report physical-report scan-shift four-state
-signoff: $(ECO_DIR)/$(TOP).gds
-	mkdir -p $(REPORT_DIR)
+RECORD ?= 0
+signoff_record_1 = --record
+signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
+	mkdir -p $(BUILD)/reports $(BUILD)/reports_eco
 	failed=""; \
-	$(call bump_sources,$(FLOORPLAN_DIR)/results/2_floorplan.odb,$(REPORT_DIR)/$(TOP).power.toml) >/dev/null; \
-	cmp -s $(REPORT_DIR)/$(TOP).power.toml signoff/$(TOP).power.toml || failed="$$failed power-sources"; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_DIR) 2>&1 | tee $(REPORT_DIR)/signoff.log || true; \
-	tail -1 $(REPORT_DIR)/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final || failed="$$failed $$check"; done; \
+	$(call bump_sources,$(FLOORPLAN_DIR)/results/2_floorplan.odb,$(BUILD)/reports/$(TOP).power.toml) >/dev/null; \
+	cmp -s $(BUILD)/reports/$(TOP).power.toml signoff/$(TOP).power.toml || failed="$$failed power-sources"; \
+	$(MAKE) --no-print-directory release-1-0-check || failed="$$failed release-1-0-check"; \
+	echo "signoff: release 1.0"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports/signoff.log || true; \
+	tail -1 $(BUILD)/reports/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final LAYOUT=release || failed="$$failed $$check"; done; \
+	echo "signoff: release 1.1, the functional ECO"; \
+	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(FECO_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_eco/signoff.log || true; \
+	tail -1 $(BUILD)/reports_eco/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-eco"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final LAYOUT=eco || failed="$$failed $$check-eco"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed"
+	echo "signoff: SIGNOFF PASS on both layouts and every own check passed"
 
 # Static IR drop of the floorplan's grid
 grid: $(GRID_DIR)/ir_drop.txt
@@ -221,8 +330,8 @@ equivalence: $(PLACE_DIR)/$(TOP).def
 # Hand-off views
 # The GDS, the abstract, the netlist, the SPEF of each corner, a timing view of each mode and corner, and the
 # constraints of each mode with their port budgets as numbers, so that they read without the sign-off command.
-HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_DIR = $(BUILD)/handoff$(LAYOUT_SUFFIX)
+HANDOFF_WORK = $(BUILD)/handoff_work$(LAYOUT_SUFFIX)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 TCLSH ?= tclsh
@@ -231,7 +340,7 @@ TCLSH ?= tclsh
 # Final layout
 # FINAL_DB is the results/6_final.odb of the stage that finished the layout. The GDS, DEF and SPEF are taken
 # from the same stage's folder.
-FINAL_DB = $(ECO_DIR)/results/6_final.odb
+FINAL_DB = $(LAYOUT_DIR)/results/6_final.odb
 FINAL_STAGE = $(patsubst %/results/6_final.odb,%,$(FINAL_DB))
 
 # Constraints of the timing views
@@ -323,25 +432,30 @@ handoff-fails: handoff-check
 	echo "handoff-fails: every check failed on its bad copy, as it must"
 
 # Picture of the final layout for the README
-layout-picture: $(ECO_DIR)/$(TOP).gds
-	mkdir -p $(BUILD)/layout_picture
-	$(call layout_picture,$(BUILD)/layout_picture,$(ECO_DIR)/$(TOP).def,$(PROJECT)/doc/layout.png)
+layout-picture: $(LAYOUT_DIR)/$(TOP).gds
+	mkdir -p $(BUILD)/layout_picture$(LAYOUT_SUFFIX)
+	$(call layout_picture,$(BUILD)/layout_picture$(LAYOUT_SUFFIX),$(LAYOUT_DIR)/$(TOP).def,$(PROJECT)/doc/layout.png)
 	$(PYTHON) scripts/png_comment.py doc/layout.png "generated by make layout-picture from the final layout; do not edit"
 
 # Netlist simulations
 include tools/sim.mk
 include formal/properties.mk
 CELL_MODELS = $(BUILD)/sim_models/cells.v
-SCAN_DIR = $(BUILD)/scan_shift
-FOUR_STATE_DIR = $(BUILD)/four_state
+SCAN_DIR = $(BUILD)/scan_shift$(LAYOUT_SUFFIX)
+FOUR_STATE_DIR = $(BUILD)/four_state$(LAYOUT_SUFFIX)
 
 # Layout whose netlist is simulated, place or final
 SIM_STAGE ?= place
 sim_target_place = $(PLACE_DIR)/$(TOP).def
 sim_db_place = $(PLACE_DIR)/results/3_place.odb
-sim_target_final = $(ECO_DIR)/$(TOP).gds
-sim_db_final = $(ECO_DIR)/results/6_final.odb
-SIM_NETLIST = $(BUILD)/sim_netlist/$(SIM_STAGE)/$(TOP).v
+sim_target_final = $(LAYOUT_DIR)/$(TOP).gds
+sim_db_final = $(LAYOUT_DIR)/results/6_final.odb
+SIM_NETLIST = $(BUILD)/sim_netlist/$(SIM_STAGE)$(LAYOUT_SUFFIX)/$(TOP).v
+
+# RTL of the four-state check: the frozen RTL, or the patched copy for the functional ECO's layout
+four_state_rtl_release = $(RTL_FILES)
+four_state_rtl_eco = $(FECO_RTL_FILES)
+FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
 
@@ -394,9 +508,9 @@ scan-shift-fails: scan-shift
 four_state_files = scripts/four_state/four_state_tb.sv $(CELL_MODELS) $(SRAM_MODELS) $(1)
 
 # Four-state reset check of the RTL and of the stitched netlist
-four-state: $(SIM_NETLIST) $(CELL_MODELS)
+four-state: $(SIM_NETLIST) $(CELL_MODELS) $(FOUR_STATE_RTL)
 	mkdir -p $(FOUR_STATE_DIR)/rtl $(FOUR_STATE_DIR)/netlist
-	$(call simulate,$(FOUR_STATE_DIR)/rtl,four_state_tb,$(call four_state_files,$(RTL_FILES)))
+	$(call simulate,$(FOUR_STATE_DIR)/rtl,four_state_tb,$(call four_state_files,$(FOUR_STATE_RTL)))
 	grep -q "^four_state: PASS" $(FOUR_STATE_DIR)/rtl/sim.log
 	$(call simulate,$(FOUR_STATE_DIR)/netlist,four_state_tb,$(call four_state_files,$(SIM_NETLIST)))
 	grep -q "^four_state: PASS" $(FOUR_STATE_DIR)/netlist/sim.log

@@ -10,3 +10,7 @@ ECO_HOLD_MARGIN = 2
 
 # Endpoints within this many ps of failing are listed in the reports before and after
 ECO_REPORT_WINDOW = 15
+
+# Start cells are locked around legalization, so that only the repair's new cells move (1), or free (0)
+# A functional ECO sets 1, so that every cell of its start keeps its place.
+ECO_LOCK_CELLS = 0

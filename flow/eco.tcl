@@ -78,7 +78,27 @@ if {$repair_setup} {
 if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
+
+# Legalize, with the start cells locked where the stage must keep their places
+# A locked cell that the repair resized is freed, since it may no longer fit.
+set lock_cells [expr {[info exists ::env(ECO_LOCK_CELLS)] && $::env(ECO_LOCK_CELLS) eq "1"}]
+set lock_status {}
+if {$lock_cells} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      dict set lock_status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  note "locked [dict size $lock_status] start cells around legalization"
+}
 detailed_placement
+if {$lock_cells} {
+  dict for {name status} $lock_status {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
 check_placement -verbose
 
 # Find what changed

@@ -24,12 +24,13 @@ def read_figures(path):
 
 def main():
     reports = Path(sys.argv[1])
-    changes = reports / "eco_changes.txt"
-    if not changes.is_file():
-        sys.exit(f"eco_summary: {changes} is missing")
+    changes = [Path(name) for name in sys.argv[2:]] or [reports / "eco_changes.txt"]
+    for path in changes:
+        if not path.is_file():
+            sys.exit(f"eco_summary: {path} is missing")
 
     # Slack table
-    lines = ["Post-route ECO, slack in ps with the sign-off constraints of each mode", ""]
+    lines = ["ECO, slack in ps with the sign-off constraints of each mode", ""]
     lines.append(f"{'mode':<6} {'figure':<15} {'before':>9} {'after':>9}")
     for mode in ["func", "shift"]:
         before = read_figures(reports / f"before_{mode}.txt")
@@ -39,7 +40,9 @@ def main():
 
     # What the repair did
     lines.append("")
-    lines += [line for line in changes.read_text().splitlines() if not line.startswith(("added ", "resized ", "removed "))]
+    for path in changes:
+        lines += [line for line in path.read_text().splitlines()
+                  if not line.startswith(("added ", "resized ", "removed ", "rerouted net "))]
     text = "\n".join(lines) + "\n"
     (reports / "eco_summary.txt").write_text(text)
     print(text, end="")
