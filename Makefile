@@ -472,8 +472,10 @@ $(CELL_MODELS): scripts/scan_shift/cell_models.py
 
 # Trace of the chains in a netlist
 # $(1) is the netlist and $(2) the folder of the chain report and of the bench's settings.
+# The functional ECO's layout has the chain lengths that its stage reports.
+trace_lengths_eco = --lengths $$(awk '$$1 == "chains" { print $$2 }' $(FECO_PATCH_DIR)/reports/functional_eco_summary.txt)
 trace_chains = $(PYTHON) scripts/scan_shift/trace_chains.py $(1) --models $(CELL_MODELS) $(SRAM_MODELS) \
-  --report $(2)/chains.txt --plusargs $(2)/chains.args
+  --report $(2)/chains.txt --plusargs $(2)/chains.args $(trace_lengths_$(LAYOUT))
 
 # Files of the shift bench, for the netlist $(1) and the settings $(2)
 scan_shift_files = -f $(2) scripts/scan_shift/scan_shift_tb.sv $(CELL_MODELS) $(SRAM_MODELS) $(1)

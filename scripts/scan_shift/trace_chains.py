@@ -180,6 +180,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="model files that give the cells' output pins")
     parser.add_argument("--report", required=True, help="chain report to write")
     parser.add_argument("--plusargs", required=True, help="file of the bench's plusargs to write")
+    parser.add_argument("--lengths", help="expected flops of each chain, comma separated, where the chains are not "
+                        "the stitch's even shares (after a functional ECO)")
     options = parser.parse_args()
 
     # Read the netlist
@@ -210,14 +212,22 @@ def main():
             errors.append(f"the scan enable of {flop} comes from {kind} {name} with {inversions} inversions")
 
     # Trace each chain
-    # The stitch shares the clk flops evenly over chains 0 to 6 and puts every pclk flop on chain 7.
+    # The stitch shares the clk flops evenly over chains 0 to 6 and puts every pclk flop on chain 7. A
+    # functional ECO stitches its new flops into chains of its own choice, so it gives the lengths.
+    lengths = None
+    if options.lengths:
+        lengths = [int(length) for length in options.lengths.split(",")]
+        if len(lengths) != CHAINS:
+            sys.exit(f"trace_chains: error: --lengths gives {len(lengths)} chains, not {CHAINS}")
     chains = {}
     owner = {}
     for chain in range(CHAINS):
         flops, invert = trace_chain(netlist, chain)
         chains[chain] = (flops, invert)
         clock = "pclk" if chain == CORE_CHAINS else "clk"
-        if chain < CORE_CHAINS:
+        if lengths:
+            expected = {lengths[chain]}
+        elif chain < CORE_CHAINS:
             expected = {core_flops // CORE_CHAINS, -(-core_flops // CORE_CHAINS)}
         else:
             expected = {apb_flops}
