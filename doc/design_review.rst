@@ -56,3 +56,42 @@ Case   Failing case                                      Severity  Fix          
        bins of a one-sided carrier, so the centre tap              at its target and solve the stronger side's      y = x + 0.1 conj(x))
        drops to 0.75 and the image is not corrected.               equation alone.
 =====  ================================================  ========  ===============================================  =============================================
+
+Revision 0x02
+-------------
+
+The plan of revision 0x02 (the saturation interrupt of release 1.1) was reviewed in the same way, from the
+requirements, the specification and the interface alone. Cases 16 to 22 are its findings.
+
+=====  ================================================  ========  ===============================================  =============================================
+Case   Failing case                                      Severity  Fix                                              Test or run
+=====  ================================================  ========  ===============================================  =============================================
+16     The bit shows clipping of the corrected stream,   serious   None in the design: the change defines the bit   bench ``registers`` (full-scale samples on
+       not of the observation: with identity taps a                on the corrected stream. The interface states    the identity taps leave bit 4 and
+       full-scale observation passes unchanged and                 what it reports and what it does not, and        SATURATION at 0)
+       never sets it, and after an update the                      gives the firmware's handling.
+       corrected level follows the reference.
+17     The two new meets (a clearing write and a         moderate  The irq_status property covers bit 4 in the      ``make functional-eco-properties`` and
+       SATURATION write, each with a saturated sample)             patched copy, with covers and four wrong         ``functional-eco-properties-fails``; bench
+       had no proof, and a bit set from the count's                copies.                                          ``registers`` (one sample swept cycle by
+       enable would pass the listed proofs.                                                                         cycle across each write), ``swaps``
+                                                                                                                    (ceiling)
+18     Which samples set the bit was unstated: samples   moderate  The interface states that only samples that      bench ``registers`` (bit 4 stays 0 through
+       in flight when bypass changes, and cycles with              leave with ``cor_valid`` high and saturated      cycles without samples), ``swaps`` (bypass,
+       ``cor_valid`` low.                                          set it, and that bypass changes between two      SATURATION against the checker's count)
+                                                                   samples.
+19     A status level shorter than three pclk cycles     minor     The interface states that such a change may or   none beyond the bench's irq checks, which
+       may not reach irq, and bit 4 makes that                     may not reach ``irq``.                           allow three pclk cycles
+       routine.
+20     The firmware's handling was not given, and a      minor     The interface gives the sequence: disable,       bench ``registers`` (with every cycle
+       handler that only clears the bit is entered                 act, wait, clear, enable.                        saturating, a clearing write leaves bit 4
+       again while clipping goes on.                                                                                and irq set)
+21     "Chains 0 to 6 are longer" cannot hold for two    minor     The specification names chain 4 and its length   scan shift through every chain of the ECO's
+       flops; chain, polarity, clock net and fill                  (1,239), the clock leaf nets and the fill; the   netlist with the stage's chain lengths;
+       handling were not stated.                                   chain gained two inverting flops, so its         sign-off shift mode at FF; the frozen check
+                                                                   polarity is kept.
+22     If the register file's clock gate opened only     minor     The gate already opens for every saturated       bench ``registers`` (one saturated sample
+       on events and accesses, a lone clip would set               sample (the SATURATION count), and core_irq is   with the APB idle raises irq within three
+       bit 4 and never raise irq.                                  on the free-running clk; the specification       pclk cycles)
+                                                                   says so.
+=====  ================================================  ========  ===============================================  =============================================

@@ -95,13 +95,24 @@ clears it. ``capture_valid`` is set when a capture
 completes and is cleared when a capture starts, by ``abort`` in the capture phase, and by a core reset.
 ``error`` is ``IRQ_STATUS.error``. ``active_set`` toggles at each swap and is 0 after a core reset.
 
-``IRQ_STATUS.saturation`` is set in every clk cycle in which the FIR saturates a corrected sample, whether
-or not ``SATURATION`` counts that sample (it does not at its ceiling of 65,535, nor in the cycle of a
-``SATURATION`` write), so that no clipped sample goes unreported. A write to ``SATURATION`` does not change
-``IRQ_STATUS``. Under ``CTRL.bypass`` the corrected sample is the observation sample unchanged and never
-saturates, so neither ``SATURATION`` nor ``IRQ_STATUS.saturation`` changes for a sample corrected in bypass.
-Both are 0 after a core reset, and a sample that arrives while the core is in reset is dropped and sets
-neither.
+``IRQ_STATUS.saturation`` is set by every corrected sample that leaves at ``cor_i`` and ``cor_q`` with
+``cor_valid`` high and in which the FIR saturated I or Q, whether or not ``SATURATION`` counts that sample (it
+does not at its ceiling of 65,535, nor in the cycle of a ``SATURATION`` write). A cycle with ``cor_valid`` low
+sets nothing. A write to ``SATURATION`` does not change ``IRQ_STATUS``. A change of ``CTRL.bypass`` takes
+effect between two samples, and every sample leaves either corrected by the active taps or, under bypass, as
+the observation sample unchanged, which never saturates. So neither ``SATURATION`` nor
+``IRQ_STATUS.saturation`` changes for a sample that leaves in bypass. Both are 0 after a core reset, and a
+sample that arrives while the core is in reset is dropped and sets neither.
+
+The bit reports clipping of the corrected stream, which follows the active taps, not clipping at the
+observation ports. With the identity taps of a core reset, an observation sample at full scale leaves
+unchanged and does not set it. After an update the corrected level follows the reference stream, so an
+observation path whose gain rose since the last update clips the corrected stream until the next update
+lowers the taps. To handle the interrupt, clear ``IRQ_ENABLE[4]``, act on the gain, wait until the samples of
+the old gain have left (the receiver's own latency and eight clk cycles), write 1 to ``IRQ_STATUS[4]``, and
+set ``IRQ_ENABLE[4]`` again. While samples keep clipping, a clearing write leaves the bit set, so a handler
+that only clears it is entered again at once. A clip between a read of ``IRQ_STATUS`` and the clearing write
+is covered by that write.
 
 ``UPDATE_CYCLES`` counts the clk cycles of the last update, from the first cycle of its forward phase to
 the last cycle of its load phase, both included. ``SINGULAR_BINS`` counts the bins that took the singular
@@ -128,7 +139,9 @@ Interrupt
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The level is formed in the core and
 synchronized into pclk, so ``irq`` follows a change within three pclk cycles. A W1C write that clears the
-last enabled bit removes ``irq`` within three pclk cycles of the write's completion.
+last enabled bit removes ``irq`` within three pclk cycles of the write's completion. A change of the level
+that lasts less than three pclk cycles may or may not reach ``irq``. This happens with bit 4 when a clearing
+write falls between two clipped samples.
 
 Commands
 --------
@@ -218,5 +231,6 @@ Item                   Revision 0x01               Revision 0x02
 ``irq``                bits 3 to 0                 bits 4 to 0 of ``IRQ_STATUS & IRQ_ENABLE``
 =====================  ==========================  ====================================================
 
-``SATURATION``, the ports, their timing and every other register are as in revision 0x01. Scan chains 0 to 6
-are longer, since the two new flops join them (see the integration notes).
+``SATURATION``, the ports, their timing and every other register are as in revision 0x01. Scan chain 4 takes
+the two new flops and is two flops longer. Its scan path still inverts, since every scan flop inverts and the
+chain gained an even number (see the integration notes).

@@ -401,6 +401,12 @@ DPD adaptation firmware can back off the observation gain when the corrected str
 * As with ``SATURATION``, a sample corrected under ``CTRL.bypass`` never saturates and so never sets the bit,
   and the bit is 0 after a core reset.
 
+The FIR's saturation flag already opens the register file's clock gate in every cycle of a saturated sample,
+for the ``SATURATION`` count, so bit 4 needs no new enable term. ``core_irq`` is on the free-running clk, so a
+lone clipped sample raises ``irq`` with the APB idle. The bit reports clipping of the corrected stream, which
+follows the active taps, not clipping at the observation ports: *TEABERRY-ORX interface* (section Registers)
+gives what that means for the firmware and how to handle the interrupt.
+
 The change came after RTL freeze and after the hand-off of release 1.0, so it is a functional ECO on the
 routed database of release 1.0. The frozen RTL in ``rtl/`` stays at revision 0x01, so that the build
 still makes release 1.0's database. The change to ``orx_regs_core`` is a patch in ``eco/``, with the
@@ -409,13 +415,40 @@ testbench and formal files that it needs, and the build applies it to a copy. Th
 bits that the read multiplexer drives for ``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE``. It leaves the ports,
 the outline, the pins and every other cell's place as they are.
 
+The ECO is a scripted stage of the build:
+
+1. The release 1.0 database is rebuilt from the frozen RTL and scripts at 8 threads, and the checksum of its
+   final DEF must equal the one recorded beside the release.
+2. The patched copy is synthesized with the frozen synthesis script. An equivalence run pairs its registers
+   with the frozen netlist's by name and lists the register inputs whose function differs
+   (``response_rdata[8]`` and ``[9]``, the revision). The registers whose cones read a new register
+   (``core_irq`` and ``response_rdata[4]``) and the two new registers complete the list.
+3. Their fan-in cones in the patched netlist, 127 gates down to register, macro and port outputs, are copied
+   into the routed database, and the four changed registers take their new cones. Gate and net names are new,
+   and register names are those of the netlist.
+4. The new cells go into free sites, with every start cell locked. The new flops are SDFH scan flops placed
+   beside the other bits of their registers, on the clock leaf net and scan-enable net of the nearest flop
+   behind the register file's clock gate. Each is stitched into the scan chain of the nearest flop on clk
+   after that flop, so the design stays full scan. Both went into chain 4.
+5. The 37 gates of the old cones that no longer drive anything are swept. Fill is taken out and placed again.
+6. Only the nets whose pins changed are rerouted, incrementally, with both corners and the constraints read.
+7. The post-route repair stage runs on the result with the start cells locked, then the flow's final steps,
+   the GDS and the extraction.
+
+The ECO's own targets are that no start cell moves or changes size, and that it adds at most 142 cells: the
+cones' 127 gates and the two flops, with 10% more for buffers that the repair may add on the new paths. The
+sign-off configuration of release 1.1 holds them, together with every limit of release 1.0, and checks the
+ports, pins, pin order, outline, clock tree and placement against the start. The new flops in the clock tree
+and the 37 swept gates are its only exceptions.
+
 Test
 ----
 
 The block has full scan. Every flop becomes an SDFH scan flop (QN only, so chains invert). The flow swaps
 flops after the floorplan and stitches eight chains by location after the first global placement, from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 are on clk and chain 7 on pclk, so no chain crosses a
-clock and none needs a lockup latch. No chain ends on a synchronizer's first stage. The scan ports stand in
+clock and none needs a lockup latch. The chains hold 1,236, 1,237, 1,237, 1,236, 1,237, 1,237, 1,237 and 84
+flops in release 1.0. In release 1.1 chain 4 has the two new flops and holds 1,239. No chain ends on a synchronizer's first stage. The scan ports stand in
 the RTL with ``scan_out`` tied low. The RAMs are not scanned.
 
 Floorplan
@@ -527,6 +560,23 @@ W1C write to IRQ_STATUS and an event     ``orx_regs_core``  the event's bit set,
 SATURATION write and a saturated sample  ``orx_regs_core``  the count restarts at 0
 update longer than 65,535 cycles         ``orx_sequencer``  UPDATE_CYCLES reads 65535
 =======================================  =================  ==============================================
+
+Revision 0x02 extends the irq_status set in the patched copy, and ``make functional-eco-properties`` proves
+every set there. ``make functional-eco-properties-fails`` shows the irq_status set failing on four wrong copies
+of the patched RTL: release 1.0's order of clear and set, a clearing write that wins over a saturated sample
+for bit 4 only, a saturated sample that cancels the clearing write of the other bits, and bit 4 set only for
+the samples that ``SATURATION`` counts.
+
+=========================================  =================  ============================================
+Case in revision 0x02                      Unit               Outcome proved
+=========================================  =================  ============================================
+W1C write clearing bit 4 and a saturated   ``orx_regs_core``  bit 4 set, the other written bits cleared
+sample
+saturated sample not counted (ceiling, or  ``orx_regs_core``  bit 4 set
+SATURATION write in its cycle)
+SATURATION write                           ``orx_regs_core``  IRQ_STATUS unchanged but for the events of
+                                                              its cycle
+=========================================  =================  ============================================
 
 The write in the two register cases is the core half's access stage, so the APB half and the crossing are
 not part of these proofs. The UPDATE_CYCLES cover and its failing copy start in the inverse phase of an
