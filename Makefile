@@ -178,6 +178,8 @@ $(FECO_SYNTH_DIR)/$(TOP).v: $(FECO_SYNTH_DIR).sha256
 FECO_CONES_DIR = $(FECO_DIR)/cones
 FECO_CONES_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FECO_SYNTH_DIR)/$(TOP).v scripts/eco_cones.py tools/differing_points.py tools/flow.mk \
   THREADS=$(THREADS)
+.PHONY: functional-eco-cones
+functional-eco-cones: $(FECO_CONES_DIR)/cones.tcl
 $(FECO_CONES_DIR).sha256: FORCE | $(SYNTH_DIR)/$(TOP).v $(FECO_SYNTH_DIR)/$(TOP).v
 	@$(STAMP) $@ $(FECO_CONES_INPUTS)
 $(FECO_CONES_DIR)/cones.tcl: $(FECO_CONES_DIR).sha256
