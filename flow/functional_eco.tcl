@@ -181,6 +181,7 @@ dict for {name entry} [dict get $cones gates] {
     [$inst findITerm $pin] connect [layout_net $net]
   }
   lappend added $inst
+  puts $log "added [$inst getName] [$master getName]"
 }
 note "added [llength [dict keys [dict get $cones gates]]] gates of the cones"
 
