@@ -16,3 +16,20 @@ teaberry_orx,setup_slack_ns,0.021894
 teaberry_orx,synth_cells,50167
 teaberry_orx,timed_endpoints,37337
 teaberry_orx,wire_length_um,366866
+teaberry_orx-eco,bench_stream_latency_cycles,8
+teaberry_orx-eco,bench_stream_rate_pct,100
+teaberry_orx-eco,bench_update_cycles,25769
+teaberry_orx-eco,bench_update_register_cycles,25755
+teaberry_orx-eco,cell_area_um2,8343.04
+teaberry_orx-eco,core_area_um2,32774.4
+teaberry_orx-eco,die_area_um2,34419.9
+teaberry_orx-eco,excepted_endpoints,3278
+teaberry_orx-eco,exceptions,17
+teaberry_orx-eco,hold_slack_ns,0.004275
+teaberry_orx-eco,max_delays_ns,4.889
+teaberry_orx-eco,period_ns,0.889
+teaberry_orx-eco,power_mw,104.865
+teaberry_orx-eco,setup_slack_ns,0.021894
+teaberry_orx-eco,synth_cells,49867
+teaberry_orx-eco,timed_endpoints,37346
+teaberry_orx-eco,wire_length_um,367894
