@@ -19,6 +19,8 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``signoff_pass.rst``          sign-off        +13.1     0.0       +3.6       0         0      8,335
 ``eco_stage.rst``             ECO             +20.7     0.0       +4.2       0         0      8,335
 ``release_1_0.rst``           sign-off        +20.7     0.0       +4.2       0         0      8,335
+``functional_eco.rst``        ECO             +20.7     0.0       +4.2       0         0      8,343
+``release_1_1.rst``           sign-off        +20.7     0.0       +4.2       0         0      8,343
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -29,3 +31,6 @@ the router's own extraction, which leaves the cuts' resistance out. From ``eco_s
 openroad's, the same as sign-off's, so the same layout reads +20.7 ps of setup and +4.2 ps of hold where it
 read +13.1 ps and +3.6 ps. Sign-off gave +21.9 ps and +4.3 ps for it throughout. The ECO row is the stage's own
 timing in both modes, before and after, which was the same. Release 1.0 is commit ``1de4519``.
+The functional ECO row gives its stage's timing of the layout of release 1.1, and the release 1.1 row the
+flow's report of the same layout. Sign-off gave +21.9 ps and +4.3 ps for it. Release 1.1 is commit
+``a0a4744``.
