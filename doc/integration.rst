@@ -6,8 +6,45 @@ observation receiver on its west edge, the transmit datapath on its north edge a
 on its east edge, with the APB, interrupt and test pins on its south edge. Ports and registers are specified
 in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 
-The figures in these notes come from release 1.0, commit ``1de4519``, built from a clean clone (*Release
-1.0*), and from the layout and reports of that build. A figure from any other run names it.
+The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
+1.1*), and from the layout and reports of that build. A figure from any other run names it.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is revision 0x02 of the block, made as a functional ECO on the routed layout of release 1.0. At
+the ports it differs from release 1.0 in the register map alone (*TEABERRY-ORX interface*, section
+Revisions):
+
+* ``ID[15:8]`` reads 0x02.
+* ``IRQ_STATUS[4]`` is the saturation interrupt. It is set in every clk cycle in which the FIR saturates a
+  corrected sample, and writing 1 clears it.
+* ``IRQ_ENABLE[4]`` enables it, and ``irq`` follows bit 4 as it follows bits 3 to 0.
+
+The two new flops, ``irq_status[4]`` and ``irq_enable[4]``, joined scan chain 4, which now holds 1,239 flops
+instead of 1,237. The chain still inverts, because every flop inverts and it gained two. The die, the
+outline, the pins and their order, and the supply pins and straps are those of release 1.0.
+
+The port timing and the clock tree are those of release 1.0 within 0.2 ps, with one exception. The clock
+report's arrivals, sign-off's mean clock arrivals, the setup and hold times of the input ports and the worst
+slacks moved by 0.2 ps at most (shift-mode setup at SS went from +656.1 ps to +655.9 ps). The latest
+corrected output, ``cor_i[10]``, leaves up to 1.9 ps earlier. The wire from the inverter behind its register
+to its output buffer couples less to the nets that the ECO rerouted beside it (6.37 fF instead of 6.56 fF in
+the extraction), so the upper end of the clock-to-output range came down:
+
+===========================  ==================  ==================  ==================
+``cor_*`` clock-to-output    SS (ps)             TT (ps)             FF (ps)
+===========================  ==================  ==================  ==================
+release 1.0                  319.1 to 493.0      235.8 to 349.7      189.7 to 268.3
+release 1.1                  319.3 to 491.1      235.9 to 348.5      189.8 to 267.5
+===========================  ==================  ==================  ==================
+
+The figures are the routed block's, from the check of the timing views, and those of release 1.0 come from
+*Release 1.0* (section Hand-off). The budgets are unchanged, and the mean clock arrivals that the stand-alone
+constraints carry moved by 0.09 ps at most.
+
+The views of release 1.1 have the same file names as those of release 1.0. ``make handoff LAYOUT=eco``
+builds them into the build folder's ``handoff_eco/`` (see Hand-off views).
 
 Outline and placement
 ---------------------
@@ -150,10 +187,10 @@ SRAMs (15)               92.41
 sequential cells         6.51
 clock network            3.03
 combinational cells      2.92
-total                    104.86
+total                    104.87
 =======================  ==========
 
-Of the total, 2.70 mW is leakage. Both rails carry the whole 104.86 mW, since the block has a single supply
+Of the total, 2.71 mW is leakage. Both rails carry the whole 104.87 mW, since the block has a single supply
 domain. The SRAM row charges each SRAM its Liberty power and also the specification's estimate of 3 mW for
 each SRAM. The per-instance power report gives only the Liberty part, which the next table lists. No report
 gives the sum for each SRAM.
@@ -199,15 +236,15 @@ Insertion delay
 
 The clock report measures each clock from its port, through the port driver, to every flop and SRAM clock pin,
 with the 5% late derate. Insertion is the latest arrival and skew the spread of the late arrivals. clk reaches
-8,672 sinks (8,657 flops and the 15 SRAM clock pins) and pclk 84 flops.
+8,674 sinks (8,659 flops and the 15 SRAM clock pins) and pclk 84 flops.
 
 ==========================  ========  ========  ========  ========
 Figure (ps)                 clk SS    clk FF    pclk SS   pclk FF
 ==========================  ========  ========  ========  ========
-insertion                   226.0     141.9     94.2      64.4
-earliest arrival            207.2     128.2     90.8      61.3
-skew                        18.8      13.7      3.4       3.1
-mean arrival                217.2     135.1
+insertion                   226.1     142.0     94.2      64.4
+earliest arrival            207.3     128.3     90.9      61.3
+skew                        18.8      13.7      3.2       3.0
+mean arrival                217.3     135.1
 ==========================  ========  ========  ========  ========
 
 The limits apply at SS, an insertion of at most 350 ps and a skew of at most 80 ps over every flop and SRAM
@@ -222,8 +259,8 @@ Sign-off also holds every port register within a window of that mean.
 =======  ========  ========  ========  ==============================================
 Clock    SS (ps)   TT (ps)   FF (ps)   Port registers, largest offset at SS
 =======  ========  ========  ========  ==============================================
-clk      200.9     152.0     125.6     99 registers, 7.6 ps (limit 44.45 ps)
-pclk     85.7      68.0      58.6      77 registers, 1.5 ps (limit 500 ps)
+clk      201.0     152.1     125.6     99 registers, 7.6 ps (limit 44.45 ps)
+pclk     85.8      68.0      58.7      77 registers, 1.4 ps (limit 500 ps)
 =======  ========  ========  ========  ==============================================
 
 SRAM clock pins
@@ -231,28 +268,28 @@ SRAM clock pins
 
 Each SRAM clock pin has a buffer of its own on the register tree, so it arrives with the registers around it.
 The offset is the late arrival less the mean late arrival of all clk sinks at that corner. At SS every SRAM
-clock pin arrives between 6.4 ps before and 5.4 ps after the mean, and at FF between 2.0 ps before and 5.2
+clock pin arrives between 6.4 ps before and 5.4 ps after the mean, and at FF between 2.1 ps before and 5.2
 ps after it.
 
 ==========================  ========  ========  ========  ========  ========  ========
 SRAM clock pin              SS late   SS early  SS from   FF late   FF early  FF from
                             (ps)      (ps)      mean      (ps)      (ps)      mean
 ==========================  ========  ========  ========  ========  ========  ========
-u_cap_obs0.u_macro/clk      210.8     182.4     -6.4      133.3     116.1     -1.8
-u_cap_obs1.u_macro/clk      211.5     184.2     -5.7      133.0     116.4     -2.0
-u_cap_obs2.u_macro/clk      222.6     192.4     +5.4      138.6     120.8     +3.5
-u_cap_obs3.u_macro/clk      215.3     188.1     -1.9      136.9     120.1     +1.8
-u_cap_ref0.u_macro/clk      217.7     187.3     +0.5      136.9     118.8     +1.9
-u_cap_ref1.u_macro/clk      222.0     191.1     +4.8      140.2     121.7     +5.2
-u_cap_ref2.u_macro/clk      219.7     188.9     +2.5      139.1     120.5     +4.0
-u_cap_ref3.u_macro/clk      220.6     190.1     +3.4      138.8     120.6     +3.8
-u_corr_pow.u_macro/clk      222.4     192.4     +5.2      138.1     120.3     +3.0
-u_corr_ref.u_macro/clk      216.1     188.0     -1.1      133.1     116.5     -1.9
-u_spec_obs0.u_macro/clk     217.3     188.4     +0.1      136.0     118.6     +0.9
-u_spec_obs1.u_macro/clk     217.8     188.8     +0.6      136.7     119.1     +1.6
-u_spec_ref0.u_macro/clk     218.6     189.4     +1.4      134.3     117.4     -0.7
-u_spec_ref1.u_macro/clk     214.1     187.1     -3.1      135.7     119.2     +0.7
-u_weight.u_macro/clk        213.3     186.1     -3.9      134.7     118.2     -0.4
+u_cap_obs0.u_macro/clk      210.9     182.5     -6.4      133.3     116.2     -1.8
+u_cap_obs1.u_macro/clk      211.6     184.3     -5.7      133.0     116.5     -2.1
+u_cap_obs2.u_macro/clk      222.7     192.5     +5.4      138.7     120.9     +3.6
+u_cap_obs3.u_macro/clk      215.4     188.3     -1.9      137.0     120.2     +1.9
+u_cap_ref0.u_macro/clk      217.8     187.4     +0.5      137.0     118.8     +1.9
+u_cap_ref1.u_macro/clk      222.1     191.2     +4.8      140.3     121.8     +5.2
+u_cap_ref2.u_macro/clk      219.8     189.0     +2.5      139.2     120.6     +4.0
+u_cap_ref3.u_macro/clk      220.7     190.2     +3.4      138.9     120.6     +3.8
+u_corr_pow.u_macro/clk      222.4     192.5     +5.1      138.1     120.3     +3.0
+u_corr_ref.u_macro/clk      216.2     188.1     -1.1      133.2     116.5     -2.0
+u_spec_obs0.u_macro/clk     217.4     188.5     +0.1      136.1     118.7     +1.0
+u_spec_obs1.u_macro/clk     217.9     188.9     +0.6      136.8     119.2     +1.7
+u_spec_ref0.u_macro/clk     218.7     189.5     +1.4      134.4     117.5     -0.7
+u_spec_ref1.u_macro/clk     214.3     187.3     -3.0      135.8     119.2     +0.7
+u_weight.u_macro/clk        213.4     186.2     -3.9      134.7     118.3     -0.4
 ==========================  ========  ========  ========  ========  ========  ========
 
 Resets
@@ -309,7 +346,7 @@ In shift mode every port gets 4 ns in and out on its own clock. The stream ports
 ``test_mode`` and ``scan_en`` are constant in both modes and have no budget.
 
 Sign-off passed both modes at SS, TT and FF. The worst setup slack is +21.9 ps (functional mode, SS) and the
-worst hold slack +4.3 ps (FF, both modes). In shift mode the worst setup slack is +656.1 ps at SS.
+worst hold slack +4.3 ps (FF, both modes). In shift mode the worst setup slack is +655.9 ps at SS.
 
 Scan test
 ---------
@@ -345,15 +382,15 @@ Chain    Clock  Flops    Inverting
 7        pclk   84       no
 =======  =====  =======  ===========
 
-The chains hold all 8,741 flops, 8,657 on clk and 84 on pclk. The scan shift simulation of the final netlist
-shifted chains 0 to 6
-on clk with pclk stopped and then chain 7 on pclk with clk stopped, at 10 ns, and compared 257 or 258 bits
-at each ``scan_out`` without a mismatch.
+The chains hold all 8,743 flops, 8,659 on clk and 84 on pclk. The scan shift simulation of the final netlist
+shifted chains 0 to 6 on clk with pclk stopped and then chain 7 on pclk with clk stopped, at 10 ns, and
+compared 257 to 260 bits at each ``scan_out`` without a mismatch.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into the build folder's ``handoff/`` and checks them.
+``make handoff LAYOUT=eco`` writes the views of release 1.1 into the build folder's ``handoff_eco/`` and checks
+them. ``make handoff`` alone still writes those of release 1.0 into ``handoff/``.
 
 ==============================  ===========================================================
 File                            Content
@@ -409,10 +446,10 @@ constraints do, and put no derate on their checks. Without the derates the clock
 block's own derates, 5% on cells and nets and 10% on the three SRAM masters (``fakeram_256x64``,
 ``fakeram7_256x34`` and ``fakeram_256x128``), which have typical views only. Both constraint files set them.
 
-*Release 1.0* records the checks of these views. The abstract had the die's size, a pin for each of the 203
+*Release 1.1* records the checks of these views. The abstract had the die's size, a pin for each of the 203
 ports with the netlist's direction, the supply pins on M8 and M9 and the obstruction on M1 to M7. Each timing
 view, timed in a wrapper, agreed with the routed block at its mode and corner on every clocked port within
-1 ps (0.71 ps at most, shift mode at SS). The stand-alone constraints gave the routed block the same port
+1 ps (0.66 ps at most, shift mode at SS). The stand-alone constraints gave the routed block the same port
 slacks as the block's own constraints, for setup at SS and hold at FF in both modes. Every check failed, as it
 must, on a bad copy of its view.
 
@@ -420,8 +457,9 @@ Not checked
 -----------
 
 * The DRC deck ran on 74 of the die's 368 windows, as the sign-off command chooses on ASAP7, and the markers
-  of rules that stock blocks break too (101,905 of them) were not judged. No DRC or LVS ran on the hand-off
-  copy of the GDS, and no top level has routed to the abstract.
+  of rules that stock blocks break too (101,957 of them) were not judged. The hand-off copy of the GDS has
+  the same checksum as the one that sign-off read, and no other DRC or LVS ran on it. No top level has routed
+  to the abstract.
 * The SRAM timing and power rest on the kit's abstract, typical-only models and are estimates. Every corner's
   view carries the SRAMs' typical timing, and the GDS has no SRAM layout.
 * Sign-off judged one alignment of the bump arrays. The floorplan's analysis found VSS worst at another one,
@@ -435,7 +473,7 @@ Not checked
   out path exceptions with ``-through`` or ``-to``, which in these constraints bound only the crossings inside
   the block. The check of the stand-alone constraints compares port slacks at SS and FF with clock
   reconvergence pessimism removal off. With it on, the block's own constraints give ports up to 9.0 ps more
-  setup slack and 8.4 ps more hold slack in functional mode, and up to 22.4 ps more setup slack in shift, which
+  setup slack and 7.6 ps more hold slack in functional mode, and up to 22.4 ps more setup slack in shift, which
   no plain number can repeat, so the stand-alone files are the more conservative.
 * Four conflicts of the interface that the ports can't reach are proved on the unit that owns the resource,
   not at the ports (*TEABERRY-ORX specification*, section Formal properties). Five mutants of the RTL
