@@ -112,6 +112,15 @@ What failed on the way
   private to their targets. A second release run was stopped while it signed off release 1.0, to add the
   list of every added cell to the stage's report, and the third is the release.
 
+Checks seen to fail
+-------------------
+
+On the ECO's final netlist, ``make scan-shift-fails LAYOUT=eco SIM_STAGE=final`` showed the trace and the
+shift failing on a chain that skips a flop and on two chains that swap flops of different clocks. The trace,
+given release 1.0's chain lengths for the ECO's netlist, failed with ``chain 4 has 1239 flops, expected
+1237``. ``tools/differing_points.py`` stops on any equivalence verdict but the two it reads, and the stage's
+own check of the start cells stopped the first development run, which counted resized fill (above).
+
 What was not checked
 --------------------
 
