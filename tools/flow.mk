@@ -229,7 +229,7 @@ bump_sources = STAGE_DB=$(1) SOURCES_FILE=$(2) $(call run_layout_script,$(PROJEC
 
 # Floorplan check
 # $(1) is the folder of its log, $(2) the DEF and $(3) the flow settings.
-floorplan_check = STAGE_DEF=$(2) STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_CONFIG=$(3) \
+floorplan_check = STAGE_DEF=$(2) STAGE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" STAGE_CONFIG="$(3)" \
   $(call run_layout_script,$(PROJECT)/scripts/check_floorplan.tcl,$(1)/check_floorplan.log)
 
 # Picture of the final layout
