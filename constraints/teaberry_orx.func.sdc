@@ -1,7 +1,12 @@
 # TEABERRY-ORX functional mode
 
+# Functional core period in ps
+# A speed grade sets CORE_PERIOD in the environment; releases 1.0 and 1.1 run at 889 ps.
+set core_period 889
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+
 # Core clock
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -65,12 +70,12 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Asynchronous resets
 # rst_n and presetn are asserted at any time and reach only their reset synchronizers here. Bound them to one core period, without clock latency, and check no hold.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock-domain crossings
 # clk and pclk are asynchronous and meet only in the register bridge, through synchronizers and through data held stable while the request is up. Bound those paths to one core period, without clock latency, and check no hold.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

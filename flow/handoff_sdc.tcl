@@ -80,6 +80,15 @@ foreach line [split [read $in] \n] {
     lappend lines "set_propagated_clock \[all_clocks\]"
     continue
   }
+  if {[regexp {^if \{\[info exists ::env\((\w+)\)\]\} \{ set (\w+) \$::env\(\1\) \}$} $line -> variable name]} {
+    # Write the grade's value of a setting that the environment gives, so that the constraints stand alone
+    if {[info exists ::env($variable)]} {
+      set last [lsearch -regexp $lines "^set $name "]
+      if {$last < 0} { error "handoff_sdc: $variable sets $name, which has no default in $source_path" }
+      lset lines $last "set $name $::env($variable)"
+    }
+    continue
+  }
   if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> name clock]} {
     if {![dict exists $arrivals $clock]} { error "handoff_sdc: no arrival of $clock" }
     dict set edges $name $clock
