@@ -19,53 +19,86 @@ design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 RTL_FILES = $(call design_field,files)
 RTL_INCLUDES = $(call design_field,inc)
 
+# Speed grade
+# GRADE=fast builds the 1.2288 GHz grade of release 1.2 in a folder of its own, from the patched RTL of release
+# 1.1 with the grade's patches in grade/ on top. The constraints and the flow settings take its period from
+# CORE_PERIOD and its settings from FLOW_GRADE. GRADE=release builds release 1.0, on which release 1.1 is an ECO.
+GRADE ?= release
+GRADE_DIR := $(BUILD)/fast
+GRADE_SOURCE := $(GRADE_DIR)/source
+GRADE_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(GRADE_SOURCE)))
+GRADE_PERIOD = 813.8
+STAGE_ROOT_release = $(BUILD)
+STAGE_ROOT_fast = $(GRADE_DIR)
+STAGE_ROOT = $(STAGE_ROOT_$(GRADE))
+STAGE_DESIGN_JSON_release = $(DESIGN_JSON)
+STAGE_DESIGN_JSON_fast = $(GRADE_SOURCE)/design.json
+STAGE_DESIGN_JSON = $(STAGE_DESIGN_JSON_$(GRADE))
+ifeq ($(GRADE),fast)
+RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
+export CORE_PERIOD = $(GRADE_PERIOD)
+export FLOW_GRADE = fast
+else ifneq ($(GRADE),release)
+$(error GRADE is release or fast, not $(GRADE))
+endif
+
 include tools/flow.mk
 include flow/eco.mk
 
 # Stage folders
-SYNTH_DIR = $(BUILD)/synth
-FLOORPLAN_DIR = $(BUILD)/floorplan
-PLACE_DIR = $(BUILD)/place
-CTS_DIR = $(BUILD)/cts
-GRT_DIR = $(BUILD)/grt
-ROUTE_DIR = $(BUILD)/route
-FINAL_DIR = $(BUILD)/final
-ECO_DIR = $(BUILD)/eco
+SYNTH_DIR = $(STAGE_ROOT)/synth
+FLOORPLAN_DIR = $(STAGE_ROOT)/floorplan
+PLACE_DIR = $(STAGE_ROOT)/place
+CTS_DIR = $(STAGE_ROOT)/cts
+GRT_DIR = $(STAGE_ROOT)/grt
+ROUTE_DIR = $(STAGE_ROOT)/route
+FINAL_DIR = $(STAGE_ROOT)/final
+ECO_DIR = $(STAGE_ROOT)/eco
 
 # Layout that the own checks, the hand-off views and the picture read
-# release is the layout of release 1.0 (the post-route ECO stage's), and eco that of the functional ECO of
-# release 1.1. Each has its own folders of reports, simulations and views.
-LAYOUT ?= release
+# release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
+# 1.1 and fast that of the speed grade, which GRADE=fast builds. Each has its own folders of reports, simulations
+# and views.
+LAYOUT ?= $(if $(filter fast,$(GRADE)),fast,release)
 LAYOUT_DIR_release = $(ECO_DIR)
 LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
+LAYOUT_DIR_fast = $(ECO_DIR)
 LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
 layout_suffix_release =
 layout_suffix_eco = _eco
+layout_suffix_fast = _fast
 LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
-GRID_DIR = $(BUILD)/grid
-PICTURE_DIR = $(BUILD)/picture
-CHECK_DIR = $(BUILD)/check_floorplan
-EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
-FLOW_CHECK_DIR = $(BUILD)/flow_checks
-EARLY_DIR = $(BUILD)/signoff_early
+GRID_DIR = $(STAGE_ROOT)/grid
+PICTURE_DIR = $(STAGE_ROOT)/picture
+CHECK_DIR = $(STAGE_ROOT)/check_floorplan
+EQUIVALENCE_DIR = $(realpath $(BUILD))$(patsubst $(BUILD)%,%,$(STAGE_ROOT))/equivalence
+FLOW_CHECK_DIR = $(STAGE_ROOT)/flow_checks
+EARLY_DIR = $(STAGE_ROOT)/signoff_early
+
+# Sign-off configuration of each grade
+SIGNOFF_CONFIG_release = signoff/$(TOP).toml
+SIGNOFF_CONFIG_fast = signoff/$(TOP)_fast.toml
 
 # Inputs of each stage
 # A stage is redone when the content of its inputs changes; its stamp holds their hashes.
 STAMP = scripts/stamp.sh
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/config.mk flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
+FLOW_SETTINGS_release = flow/config.mk
+FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt flow/spare_cells.tcl CORE_PERIOD=$(GRADE_PERIOD)
+FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
+SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOW_SETTINGS) flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
   flow/pdn.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
-PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) flow/config.mk flow/pins.tcl \
+PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/pins.tcl \
   flow/scan_stitch.tcl flow/report_place.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
-CTS_INPUTS = $(PLACE_DIR)/results/3_place.odb $(PLACE_DIR)/results/3_place.sdc $(FLOW_SDC) flow/config.mk flow/cts_prepare.tcl \
+CTS_INPUTS = $(PLACE_DIR)/results/3_place.odb $(PLACE_DIR)/results/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/cts_prepare.tcl \
   flow/cts_finish.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
-GRT_INPUTS = $(CTS_DIR)/results/4_cts.odb $(CTS_DIR)/results/4_cts.sdc flow/config.mk flow/route_layers.tcl tools/flow.mk THREADS=$(THREADS)
-ROUTE_INPUTS = $(GRT_DIR)/results/5_1_grt.odb $(GRT_DIR)/results/5_1_grt.sdc flow/config.mk tools/flow.mk THREADS=$(THREADS)
-FINAL_INPUTS = $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(FLOW_SDC) flow/config.mk flow/upper_layers_rc.tcl \
+GRT_INPUTS = $(CTS_DIR)/results/4_cts.odb $(CTS_DIR)/results/4_cts.sdc $(FLOW_SETTINGS) flow/route_layers.tcl tools/flow.mk THREADS=$(THREADS)
+ROUTE_INPUTS = $(GRT_DIR)/results/5_1_grt.odb $(GRT_DIR)/results/5_1_grt.sdc $(FLOW_SETTINGS) tools/flow.mk THREADS=$(THREADS)
+FINAL_INPUTS = $(ROUTE_DIR)/results/5_route.odb $(ROUTE_DIR)/results/5_route.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/upper_layers_rc.tcl \
   flow/final_report.tcl flow/extract.tcl flow/via_resistance.tcl tools/flow.mk THREADS=$(THREADS)
 ECO_INPUTS = $(FINAL_DIR)/results/6_final.odb $(FINAL_DIR)/$(TOP).spef $(FLOW_SDC) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc \
-  flow/config.mk flow/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/route_layers.tcl flow/final_report.tcl flow/extract.tcl \
+  $(FLOW_SETTINGS) flow/eco.mk flow/eco.tcl flow/eco_timing.tcl flow/route_layers.tcl flow/final_report.tcl flow/extract.tcl \
   flow/via_resistance.tcl scripts/eco_summary.py tools/flow.mk THREADS=$(THREADS)
 
 .PHONY: all synth floorplan place cts grt route final eco signoff power-sources clock-report clock-report-fails physical-report physical-report-fails grid picture flow-checks flow-checks-fails early equivalence check-floorplan check-floorplan-fails clean FORCE
@@ -73,7 +106,7 @@ all: place
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR).sha256: FORCE
+$(SYNTH_DIR).sha256: FORCE | $(STAGE_DESIGN_JSON)
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@$(STAMP) $@ $(SYNTH_INPUTS)
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR).sha256
@@ -162,6 +195,24 @@ $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) &: $(FECO_SOURCE).sha256
 	for patch in $(FECO_PATCHES); do echo "functional-eco-source: applying $$patch"; patch -d $(FECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
 	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(FECO_SOURCE_REL) $(FECO_DESIGN_JSON)
 
+# Sources of the speed grade
+# A copy of the frozen RTL, testbench and formal files with the patches of release 1.1 and then the grade's own
+# applied in order, and a design description that names the copy and gives clk the grade's period.
+GRADE_PATCHES = $(FECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_SOURCE_INPUTS = $(GRADE_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv formal/*) scripts/eco_design.py \
+  GRADE_PERIOD=$(GRADE_PERIOD)
+.PHONY: grade-source
+grade-source: $(GRADE_SOURCE)/design.json
+$(GRADE_SOURCE).sha256: FORCE
+	@$(STAMP) $@ $(GRADE_SOURCE_INPUTS)
+$(GRADE_SOURCE)/design.json: $(GRADE_SOURCE).sha256
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	cp -r rtl tb formal $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do echo "grade-source: applying $$patch"; patch -d $(GRADE_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
+	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(GRADE_SOURCE_REL) $@ --clock clk=$(GRADE_PERIOD)
+GRADE_RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
+$(GRADE_RTL_FILES): $(GRADE_SOURCE)/design.json
+
 # Synthesis of the patched RTL with the frozen synthesis script
 FECO_SYNTH_DIR = $(FECO_DIR)/synth
 FECO_SYNTH_INPUTS = $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
@@ -194,7 +245,7 @@ $(FECO_CONES_DIR)/cones.tcl: $(FECO_CONES_DIR).sha256
 # rerouted incrementally.
 FECO_PATCH_DIR = $(FECO_DIR)/patch
 FECO_PATCH_INPUTS = $(ECO_DIR)/results/6_final.odb $(ECO_DIR)/$(TOP).spef $(ECO_DIR)/$(TOP).def.sha256 $(FECO_CONES_DIR)/cones.tcl $(FLOW_SDC) \
-  flow/functional_eco.tcl flow/route_layers.tcl flow/config.mk flow/upper_layers_rc.tcl flow/final_report.tcl \
+  flow/functional_eco.tcl flow/route_layers.tcl $(FLOW_SETTINGS) flow/upper_layers_rc.tcl flow/final_report.tcl \
   flow/extract.tcl flow/via_resistance.tcl tools/flow.mk THREADS=$(THREADS)
 $(FECO_PATCH_DIR).sha256: FORCE | $(FECO_CONES_DIR)/cones.tcl release-1-0-check
 	@$(STAMP) $@ $(FECO_PATCH_INPUTS)
@@ -249,13 +300,15 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
 
 # Sign-off
-# Both layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, and the
-# functional ECO of release 1.1 on it. Each is signed off with its own configuration, and the project's own
-# checks run on each (the scan shift and the four-state check simulate its final netlist). Every check runs,
-# and the target fails where any fails or a verdict is not SIGNOFF PASS. RECORD=1 records the figures.
+# The three layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
+# functional ECO of release 1.1 on it, and the speed grade of release 1.2 in its own folder. Each is signed off
+# with its own configuration, and the project's own checks run on each (the scan shift and the four-state check
+# simulate its final netlist). Every check runs, and the target fails where any fails or a verdict is not SIGNOFF
+# PASS. RECORD=1 records the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 FECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-eco
+GRADE_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast
 OWN_CHECKS = clock-report physical-report scan-shift four-state
 RECORD ?= 0
 signoff_record_1 = --record
@@ -275,8 +328,43 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	  | tee $(BUILD)/reports_eco/signoff.log || true; \
 	tail -1 $(BUILD)/reports_eco/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-eco"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final LAYOUT=eco || failed="$$failed $$check-eco"; done; \
+	echo "signoff: release 1.2, the speed grade"; \
+	$(MAKE) --no-print-directory pin-table-check || failed="$$failed pin-table-check"; \
+	$(MAKE) --no-print-directory GRADE=fast eco || failed="$$failed build-fast"; \
+	mkdir -p $(BUILD)/reports_fast; \
+	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(GRADE_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_fast/signoff.log || true; \
+	tail -1 $(BUILD)/reports_fast/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-fast"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=fast || failed="$$failed $$check-fast"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS on both layouts and every own check passed"
+	echo "signoff: SIGNOFF PASS on all three layouts and every own check passed"
+
+# Pins of release 1.1
+# The grade places its pins from a table taken from release 1.1's final DEF. The committed table must equal one
+# written afresh from the rebuilt layout.
+PIN_TABLE = flow/pins_release_1_1.txt
+PIN_TABLE_TITLE = Signal pins of release 1.1, from the final DEF of its functional ECO
+.PHONY: pin-table-check pin-table-check-fails path-classes
+pin-table-check: $(FECO_REPAIR_DIR)/$(TOP).gds
+	mkdir -p $(BUILD)/pin_table
+	$(PYTHON) scripts/pin_table.py $(FECO_REPAIR_DIR)/$(TOP).def $(BUILD)/pin_table/pins.txt --title "$(PIN_TABLE_TITLE)"
+	@if cmp -s $(BUILD)/pin_table/pins.txt $(PIN_TABLE); then echo "pin-table-check: $(PIN_TABLE) equals release 1.1's pins"; \
+	else diff $(BUILD)/pin_table/pins.txt $(PIN_TABLE) | head; echo "pin-table-check: $(PIN_TABLE) differs from release 1.1's pins"; exit 1; fi
+
+# The check must fail on a copy of release 1.1's DEF with one pin moved by one track
+pin-table-check-fails: $(FECO_REPAIR_DIR)/$(TOP).gds
+	mkdir -p $(BUILD)/pin_table/bad
+	sed '/^    - obs_i\[3\] /,/PLACED/ s/+ PLACED ( 42 \([0-9]*\) )/+ PLACED ( 42 1\1 )/' $(FECO_REPAIR_DIR)/$(TOP).def > $(BUILD)/pin_table/bad/$(TOP).def
+	$(PYTHON) scripts/pin_table.py $(BUILD)/pin_table/bad/$(TOP).def $(BUILD)/pin_table/bad/pins.txt --title "$(PIN_TABLE_TITLE)"
+	if cmp -s $(BUILD)/pin_table/bad/pins.txt $(PIN_TABLE); then echo "pin-table-check-fails: a moved pin passed"; exit 1; fi
+	echo "pin-table-check-fails: the table differs on a moved pin, as it must"
+
+# Setup paths by class at the layout's period, or at the period that CORE_PERIOD gives
+path-classes: $(LAYOUT_DIR)/$(TOP).gds
+	mkdir -p $(REPORT_DIR)
+	STAGE_REPORTS=$(REPORT_DIR) STAGE_TAG=classes_$${CORE_PERIOD:-889} STAGE_DB=$(LAYOUT_DIR)/results/6_final.odb \
+	  STAGE_SPEF=$(LAYOUT_DIR)/$(TOP).spef STAGE_SDC=constraints/$(TOP).func.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	  $(call run_layout_script,$(PROJECT)/flow/path_classes.tcl,$(REPORT_DIR)/path_classes_$${CORE_PERIOD:-889}.log)
 
 # Static IR drop of the floorplan's grid
 grid: $(GRID_DIR)/ir_drop.txt
@@ -311,7 +399,7 @@ flow-checks-fails: $(PLACE_DIR)/$(TOP).def
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/$(TOP).def
 	mkdir -p $(CHECK_DIR)
-	$(call floorplan_check,$(CHECK_DIR),$(PLACE_DIR)/$(TOP).def,flow/config.mk)
+	$(call floorplan_check,$(CHECK_DIR),$(PLACE_DIR)/$(TOP).def,$(filter %.mk,$(FLOW_SETTINGS)))
 
 # The check must fail on a placed design with a turned macro and a wrong layer setting
 check-floorplan-fails: $(PLACE_DIR)/$(TOP).def
@@ -323,7 +411,7 @@ check-floorplan-fails: $(PLACE_DIR)/$(TOP).def
 
 # Sign-off's early checks of constraints and taps on the placed design
 early: $(PLACE_DIR)/$(TOP).def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACE_DIR)/$(TOP).def --out $(EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG_$(GRADE)) -j $(THREADS) -D build=$(BUILD) --early $(PLACE_DIR)/$(TOP).def --out $(EARLY_DIR)
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_DIR)/$(TOP).def
@@ -454,9 +542,10 @@ sim_target_final = $(LAYOUT_DIR)/$(TOP).gds
 sim_db_final = $(LAYOUT_DIR)/results/6_final.odb
 SIM_NETLIST = $(BUILD)/sim_netlist/$(SIM_STAGE)$(LAYOUT_SUFFIX)/$(TOP).v
 
-# RTL of the four-state check: the frozen RTL, or the patched copy for the functional ECO's layout
+# RTL of the four-state check: the frozen RTL, or the patched copy for the functional ECO's and the grade's layouts
 four_state_rtl_release = $(RTL_FILES)
 four_state_rtl_eco = $(FECO_RTL_FILES)
+four_state_rtl_fast = $(GRADE_RTL_FILES)
 FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails

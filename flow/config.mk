@@ -70,3 +70,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Speed grade
+# A grade's own settings follow and replace the ones above where it names them.
+ifneq ($(FLOW_GRADE),)
+include $(PROJECT_DIR)/flow/grade_$(FLOW_GRADE).mk
+endif

@@ -9,6 +9,26 @@ set die_east [expr {[$die xMax] / double($dbu)}]
 set die_north [expr {[$die yMax] / double($dbu)}]
 set middle [expr {($die_south + $die_north) / 2.0}]
 
+# Pins of an earlier release
+# A grade that takes the slot of an earlier release places every signal pin where that release has it, from the
+# table in PIN_TABLE, and leaves no pin to the placer.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+  set table [open $::env(PIN_TABLE)]
+  set count 0
+  foreach line [split [read $table] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} { error "pins: $::env(PIN_TABLE) names $name, which is no port" }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr count
+  }
+  close $table
+  set signals [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+  if {$count != $signals} { error "pins: $::env(PIN_TABLE) places $count of $signals signal ports" }
+  puts "pins: $count pins placed from $::env(PIN_TABLE)"
+  return
+}
+
 # Room per pin along an edge, ten tracks of M4 or M5
 set pin_room 0.48
 

@@ -23,12 +23,15 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # Read the flow settings
+# A grade's settings file comes after the base settings and replaces what it names.
 set settings {}
-set in [open $::env(STAGE_CONFIG)]
-foreach line [split [read $in] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+foreach path $::env(STAGE_CONFIG) {
+  set in [open $path]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*(?:export|override)\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+  }
+  close $in
 }
-close $in
 proc setting {name} {
   if {![dict exists $::settings $name]} {
     fail "the flow settings have no $name"
@@ -48,7 +51,14 @@ set width [expr {$core_east - $core_west}]
 set height [expr {$core_north - $core_south}]
 puts "check_floorplan: core [format %.2f $width] x [format %.2f $height] um"
 check {abs($height / $width - 1.5) < 0.02} "core aspect [format %.3f [expr {$height / $width}]], north-south long side at 1.5:1"
-check {[setting CORE_UTILIZATION] == 54} "the core is sized at 54% utilization of the synthesized netlist"
+if {[dict exists $settings DIE_AREA] && [dict get $settings DIE_AREA] ne ""} {
+  set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
+  set asked [lmap value [setting DIE_AREA] { format %.3f $value }]
+  check {$outline eq $asked} "the die is the earlier release's outline ([join $outline { }] um)"
+  check {[setting CORE_UTILIZATION] eq ""} "no utilization sizes the core"
+} else {
+  check {[setting CORE_UTILIZATION] == 54} "the core is sized at 54% utilization of the synthesized netlist"
+}
 check {[setting CORE_ASPECT_RATIO] == 1.5} "the flow asks for a 1.5 aspect ratio"
 
 # Utilization of the placed design
@@ -257,7 +267,8 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 
 # Scan chains
 # Follow each chain from scan_in through scan flops to the AND gate before scan_out. Repair may put buffers or
-# pairs of inverters on the way, so the loads of a net are followed through them with the count of inversions.
+# pairs of inverters (clock inverters among them) on the way, so the loads of a net are followed through them
+# with the count of inversions.
 proc loads {net {inverted 0} {depth 0}} {
   set found {}
   if {$depth > 32} { return $found }
@@ -265,9 +276,9 @@ proc loads {net {inverted 0} {depth 0}} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set cell [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $cell]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
       set output [$inst findITerm Y]
-      set flip [expr {[string match INV* $cell] ? !$inverted : $inverted}]
+      set flip [expr {[regexp {^(INV|CKINV)} $cell] ? !$inverted : $inverted}]
       if {[$output getNet] ne "NULL"} { lappend found {*}[loads [$output getNet] $flip [expr {$depth + 1}]] }
     } else {
       lappend found [list $iterm $inverted]
@@ -288,8 +299,8 @@ proc driver_port {iterm} {
     set cell [[$inst getMaster] getName]
     if {[string match ICG* $cell]} {
       set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
-      if {[string match INV* $cell]} { set inverted [expr {!$inverted}] }
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $cell]} {
+      if {[regexp {^(INV|CKINV)} $cell]} { set inverted [expr {!$inverted}] }
       set iterm [$inst findITerm A]
     } else {
       return [$inst getName]
