@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 
 # Synthesize, floorplan and place
-echo "ci_flow: synthesis, floorplan and placement with $threads threads"
+echo "ci_flow: synthesis, floorplan and placement of ${GRADE:-release} with $threads threads"
 make THREADS="$threads" place
 
 # Check the placed design
