@@ -36,6 +36,9 @@ set hold_cells 0
 set hold_area 0.0
 set tap_area 0.0
 set macro_area 0.0
+set spare_cells 0
+set spare_area 0.0
+set spare_groups {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -51,6 +54,11 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + [area_of $master]}]
   if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [area_of $master]}]
+    dict lappend spare_groups $group "[$inst getName] $name"
+  }
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + [area_of $master]}]
@@ -71,6 +79,24 @@ if {$hold_share >= $hold_share_limit} { miss [format "hold buffers take %.2f%% o
 set slvt_share [expr {100.0 * $slvt / $cells}]
 say [format "SLVT cells            %d, %.2f%% of the standard cells (limit %.0f%%)" $slvt $slvt_share $slvt_share_limit]
 if {$slvt_share > $slvt_share_limit} { miss [format "SLVT cells are %.2f%% of the standard cells" $slvt_share] }
+
+# Spare cells
+# A grade for production carries spare groups, named spare_GROUP_ROLE, for later metal-only ECOs. Each group's
+# place and cells are listed in spare_cells.txt.
+if {$spare_cells} {
+  say [format "spare cells           %d in %d groups, %.1f um2, %.2f%% of the standard-cell area" $spare_cells \
+    [dict size $spare_groups] $spare_area [expr {100.0 * $spare_area / $cell_area}]]
+  set list [open $reports/spare_cells.txt w]
+  puts $list "# Spare cells of [file tail $::env(STAGE_DB)]: group, x and y of its first cell (um), then each cell and master"
+  dict for {group members} $spare_groups {
+    set first [$block findInst [lindex [lindex $members 0] 0]]
+    lassign [$first getLocation] x y
+    puts $list [format "%s %.3f %.3f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $members { }]]
+  }
+  close $list
+} else {
+  say "spare cells           none"
+}
 
 # Utilization
 set core [$block getCoreArea]
