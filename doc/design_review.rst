@@ -95,3 +95,10 @@ Case   Failing case                                      Severity  Fix          
        bit 4 and never raise irq.                                  on the free-running clk; the specification       pclk cycles)
                                                                    says so.
 =====  ================================================  ========  ===============================================  =============================================
+
+Speed grade
+-----------
+
+The 1.2288 GHz grade of release 1.2 changes no unit, memory access, pipeline stage or register: every class of
+path that would miss at 813.8 ps closes in synthesis and layout (*TEABERRY-ORX specification*, section Speed
+grade). It therefore had no review round of its own, and the cases above cover it as they cover release 1.1.

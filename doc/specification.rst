@@ -540,6 +540,85 @@ FIR             input register, delay-line head, two multiply stages, two adder 
                 and saturate, output register
 ==============  ==============================================================================
 
+Speed grade
+-----------
+
+Release 1.2 is a speed grade of release 1.1 for observation receivers that sample at 1228.8 MSPS. Its core
+clock runs at 1.2288 GHz (813.8 ps) in functional mode, with the function of revision 0x02 and in the slot of
+release 1.1: the same outline (34,420 um2 at 1.5:1), the same ports and the same pin shapes, layers and
+positions, so that the chip floorplan and its top-level routes stay as they are. It is a full implementation
+from synthesis to GDS. Releases 1.0 and 1.1 stay buildable as they are.
+
+Every target above stands, and only the functional period changes. Scan shift and ``pclk`` stay at 10 ns. The
+port delays stay absolute (445 ps on ``obs_*``, 400 ps on ``ref_*``, 355 ps on ``cor_*``, 4 ns on the APB),
+because the receiver, the transmit datapath and the DPD engine set them, so the in-block share of each port
+path loses the whole 75.2 ps.
+
+Paths by class
+~~~~~~~~~~~~~~
+
+The plan was taken from release 1.1's routed layout, timed at SS with its extracted parasitics at both
+periods by ``make path-classes LAYOUT=eco`` (``CORE_PERIOD=813.8`` for the second). Each class is named by the
+registers or ports at which its paths end (start, for the inputs and the SRAM reads). Failing counts
+endpoints whose worst path misses at 813.8 ps. Cells are those on the worst path's data path. The SRAMs
+stand between 51 um (``cap_obs1``) and 237 um (``cap_ref1``) from the clock pin at the west edge.
+
+=================================  =======  ==========  ==========  =====  =======================================
+Class                              Failing  889 ps      813.8 ps    Cells  Macros against the clock entry
+=================================  =======  ==========  ==========  =====  =======================================
+cross-spectrum multiply, stage 1   163      +20.7 ps    -54.5 ps    15     none; register to register
+correlation read-modify-write      13       +42.3 ps    -32.9 ps    23     ``corr_ref``, ``corr_pow`` at 137 and
+                                                                           167 um
+FFT loop (butterfly multiply)      80       +27.7 ps    -47.5 ps    15     spectra RAMs at 101 to 186 um
+FIR delay line and tap multiply    135      +30.2 ps    -45.0 ps    15     none
+solver multiply-accumulate         127      +25.8 ps    -49.4 ps    14     ``weight`` at 81 um
+capture, sequencer, registers      3        +38.1 ps    -37.1 ps    17     capture RAMs at 51 to 237 um
+observation input                  0        +211.9 ps   +136.7 ps   4      none
+reference input                    0        +240.7 ps   +165.5 ps   5      none
+corrected output                   0        +182.9 ps   +107.7 ps   3      none
+APB                                0        +5533 ps    +5533 ps    6      none
+SRAM setup (inputs)                0        +484.5 ps   +409.3 ps   3      every SRAM
+SRAM clock to output (reads)       0        +508.8 ps   +433.6 ps   1      every SRAM
+=================================  =======  ==========  ==========  =====  =======================================
+
+Every failing class is a multiplier's first stage or an adder tree after one, from register to register: the
+partial products of the cross-spectrum, butterfly, FIR and solver multipliers, the accumulator's rounding of a
+product, and the capture-delay comparison. No SRAM access, no port path and no path from SRAM to SRAM through
+the butterfly misses, because every SRAM input comes from a register and every read is registered next to the
+macro. Hold does not depend on the period (+4.3 ps at FF on release 1.1), and the shift mode keeps its 10 ns.
+
+The worst path of release 1.1 at 813.8 ps runs 801 ps from clock to data through full adders and gates that
+are LVT or RVT (``FAx1`` in RVT alone takes 91 ps with a 137 ps slew), because at 889 ps it met with 20.7 ps
+and release 1.1 has 9.8% SLVT. Each class therefore closes in the layout: synthesis at 813.8 ps, and the
+repair's choice of threshold voltage and size within the 32% SLVT limit. None needs an RTL change, a change of
+floorplan or useful skew, so the architecture, the stream latency of 8 cycles and the tap span are those of
+release 1.1, and the design review records no new case.
+
+Budgets
+~~~~~~~
+
+At SS a register stage gets about 575 ps of logic: 813.8 ps less the same 239 ps of uncertainty, skew
+allowance, clock OCV, clock-to-output, setup and derate as at 889 ps. The in-block share of the port paths is
+368.8 ps for ``obs_*`` (813.8 - 445), 413.8 ps for ``ref_*`` and 458.8 ps for ``cor_*``, each less the
+uncertainty and the launching or capturing register's offset from the mean clock arrival. Port registers
+must be clocked within 40.7 ps (5% of the period) of the mean. The crossing and reset-input bounds are one core
+period, 813.8 ps.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's die and core, the macro placement and orientation, the pin table, the power
+grid and its bump plan, and the clock entry and tree structure, because the table above shows no class that a
+shorter route to a macro or a different tree would serve. It changes the netlist (synthesized at 813.8 ps),
+the placement, the tree and the repair, which are all rebuilt, and it adds spare cells for later metal-only
+ECOs.
+
+The spare cells are 68 groups, one for each point of a 7 by 10 grid over the core, each of a tie-low cell,
+``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``BUFx4f``, ``XOR2x1`` and an ``SDFHx1`` (612
+cells, about 1% of the standard-cell area). They are placed after the first global placement in the nearest
+free row, fixed there, and their inputs are tied low. Each spare flop is clocked from ``clk`` and stitched into
+a chain like any other flop, so chains 0 to 6 hold 1,246 or 1,247 flops.
+
 Formal properties
 -----------------
 
