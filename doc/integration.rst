@@ -9,6 +9,36 @@ in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
 1.1*), and from the layout and reports of that build. A figure from any other run names it.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is the 1.2288 GHz speed grade of release 1.1, for receivers that sample at 1228.8 MSPS. It is not
+signed off yet (see the README and *Speed grade at 1.2288 GHz* in ``runs/``), and its figures come from the
+working build of commit ``ffb87b5``.
+
+What does not change: the function and register map of revision 0x02, the outline (152.203 by 226.145 um),
+every signal pin's shape, layer and position and their order, the supply pins, and the port budgets (445 ps on
+``obs_*``, 400 ps on ``ref_*``, 355 ps on ``cor_*``, 4 ns on the APB). The abstract of release 1.2 has the
+same size and pins as that of release 1.1, compared pin by pin, so the chip floorplan and its routes to the
+block stay as they are.
+
+What changes:
+
+* ``clk`` runs at 813.8 ps in functional mode. Scan shift and ``pclk`` stay at 10 ns. The stand-alone
+  constraints set ``core_period`` to 813.8, which also bounds the crossings and the reset inputs.
+* The minimum length of a core reset is 3 pclk cycles, which at 813.8 ps is 37 clk cycles, not 34.
+* The timing views, SPEF, netlist and GDS are new, because the block is implemented anew. The mean clock
+  arrival at the clk registers is 204.2 ps at SS and 128.1 ps at FF (release 1.1: 217.3 ps and 135.1 ps by the
+  clock report's measure, which reads higher), and at the pclk registers 80.0 ps and 52.5 ps. Balance your
+  tree to the latency that the grade's views give.
+* Power at SS rises to 110.3 mW (estimate, release 1.1 104.9 mW), and the static drop to 1.54% (9.7 mV) with
+  the bump plan below.
+* The block carries 612 spare cells in 68 groups for metal-only ECOs, and the spare flops sit on the scan
+  chains: chains 0 to 6 hold 1,246 or 1,247 flops and chain 7 holds 84.
+
+``make GRADE=fast handoff`` builds the views of release 1.2 into the build folder's ``handoff_fast/``, with
+the same file names.
+
 Changes in release 1.1
 ----------------------
 
