@@ -602,7 +602,7 @@ allowance, clock OCV, clock-to-output, setup and derate as at 889 ps. The in-blo
 368.8 ps for ``obs_*`` (813.8 - 445), 413.8 ps for ``ref_*`` and 458.8 ps for ``cor_*``, each less the
 uncertainty and the launching or capturing register's offset from the mean clock arrival. Port registers
 must be clocked within 40.7 ps (5% of the period) of the mean. The crossing and reset-input bounds are one core
-period, 813.8 ps.
+period, 813.8 ps. The minimum length of ``rst_n`` stays 3 pclk cycles, which is 37 clk cycles at 813.8 ps.
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
