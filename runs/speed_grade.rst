@@ -110,8 +110,28 @@ The grade is not signed off. The bench passes on the RTL, but the netlists and t
 run ``core_reset`` seed 3 in three cases: after a core reset of 34 clk cycles that falls 9, 21 or 24 cycles
 into a write of LAMBDA, the first read of LAMBDA returns 0. The specification's minimum core reset is 3 pclk
 cycles, which it gives as 34 clk cycles at 889 ps; the bench holds ``rst_n`` for those 34 cycles, which at
-813.8 ps last 27.7 ns, under 3 pclk cycles (30 ns, or 37 cycles at 813.8 ps). The short reset is the likely
-cause and is not yet proven. Both rows stand in ``tb/pending``. No mutant ran on the grade's RTL, because the
+813.8 ps last 27.7 ns, under 3 pclk cycles (30 ns, or 37 cycles at 813.8 ps). The bench that the mutants
+check compiled from the RTL as Yosys reads it was run again on this test alone at other periods
+(``+period_ns``, seed 3):
+
+===========  ====================  ======
+Period (ns)  34 cycles of reset    Errors
+===========  ====================  ======
+0.78         26.5 ns               3
+0.80         27.2 ns               3
+0.8138       27.7 ns               3
+0.81 - 0.84  27.5 - 28.6 ns        2
+0.85         28.9 ns               1
+0.86         29.2 ns               0
+0.87         29.6 ns               0
+0.889        30.2 ns               0
+===========  ====================  ======
+
+The misses follow the reset's length in time, not the clock, which points to the short reset. How a core
+reset under about 29 ns lets the first read of LAMBDA return 0 inside the bridge is not yet found, so the
+cause is not proven. If it is the reset, the locked bench's 34 cycles misstate the minimum for the grade, and
+either the bench needs 37 cycles at 813.8 ps or the bridge must hold the core-in-reset flag long enough for
+34. Both rows stand in ``tb/pending``. No mutant ran on the grade's RTL, because the
 run without a mutant fails first; the RTL is release 1.1's, on which 27 of 30 and 18 of 20 mutants were caught.
 
 Own checks
