@@ -128,11 +128,13 @@ Period (ns)  34 cycles of reset    Errors
 ===========  ====================  ======
 
 The misses follow the reset's length in time, not the clock, which points to the short reset. The mechanism
-inside the bridge has not been traced in a waveform. A read that returns 0 without PSLVERR is a response taken
-from the core half's reset registers, and one reading of the RTL fits that: when the core-in-reset flag ends
-the write with PSLVERR, the APB half drops its request without waiting for the write's acknowledge to fall,
-and with a core reset under 3 pclk cycles the flag may clear before an acknowledge raised just ahead of the
-reset has passed its synchronizer, so that the next request takes it. This is not proven. If it is the reset, the locked bench's 34 cycles misstate the minimum for the grade, and
+inside the design is not found. A read that returns 0 without PSLVERR looks like a response taken from the
+core half's reset registers, but a reading of the RTL rules out a stale acknowledge in zero-delay simulation:
+the acknowledge falls and the core-in-reset flag rises on the same clk edge, so the APB half sees both on the
+same pclk edge. A small bench of the register block alone, with the reset synchronizer, 34-cycle core resets
+at 814 ps, write offsets 0 to 57 and 100 pclk phases, did not fail on the source RTL nor on a copy read by
+Yosys. The next step is a trace of the whole bench at offset 9 on the RTL as Yosys reads it (the core half's
+take, access and register clock, and LAMBDA). If it is the reset, the locked bench's 34 cycles misstate the minimum for the grade, and
 either the bench needs 37 cycles at 813.8 ps or the bridge must hold the core-in-reset flag long enough for
 34. Both rows stand in ``tb/pending``. No mutant ran on the grade's RTL, because the
 run without a mutant fails first; the RTL is release 1.1's, on which 27 of 30 and 18 of 20 mutants were caught.
