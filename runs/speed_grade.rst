@@ -134,9 +134,11 @@ the acknowledge falls and the core-in-reset flag rises on the same clk edge, so 
 same pclk edge. A small bench of the register block alone, with the reset synchronizer, 34-cycle core resets
 at 814 ps, write offsets 0 to 57 and 100 pclk phases, did not fail on the source RTL nor on a copy read by
 Yosys. The next step is a trace of the whole bench at offset 9 on the RTL as Yosys reads it (the core half's
-take, access and register clock, and LAMBDA). If it is the reset, the locked bench's 34 cycles misstate the minimum for the grade, and
-either the bench needs 37 cycles at 813.8 ps or the bridge must hold the core-in-reset flag long enough for
-34. Both rows stand in ``tb/pending``. No mutant ran on the grade's RTL, because the
+take, access and register clock, and LAMBDA).
+
+If the short reset is the cause, the locked bench's 34 cycles misstate the minimum for the grade, and either
+the bench needs 37 cycles at 813.8 ps or the bridge must hold the core-in-reset flag long enough for 34.
+Both rows stand in ``tb/pending``. No mutant ran on the grade's RTL, because the
 run without a mutant fails first; the RTL is release 1.1's, on which 27 of 30 and 18 of 20 mutants were caught.
 
 Own checks
