@@ -133,8 +133,11 @@ core half's reset registers, but a reading of the RTL rules out a stale acknowle
 the acknowledge falls and the core-in-reset flag rises on the same clk edge, so the APB half sees both on the
 same pclk edge. A small bench of the register block alone, with the reset synchronizer, 34-cycle core resets
 at 814 ps, write offsets 0 to 57 and 100 pclk phases, did not fail on the source RTL nor on a copy read by
-Yosys. The next step is a trace of the whole bench at offset 9 on the RTL as Yosys reads it (the core half's
-take, access and register clock, and LAMBDA).
+Yosys. The compiled bench of the mutants check differs from the bench check's only in the modules that it
+takes as Yosys reads them, and it fails the same way with every register starting at zero and from four random
+start states. The next step is a trace of the whole bench at offset 9 on the RTL as Yosys reads it (the core
+half's take, access and register clock, and LAMBDA), to tell a fault of the design from an order of events at
+one instant that zero-delay simulation of gated clocks can resolve either way.
 
 If the short reset is the cause, the locked bench's 34 cycles misstate the minimum for the grade, and either
 the bench needs 37 cycles at 813.8 ps or the bridge must hold the core-in-reset flag long enough for 34.
