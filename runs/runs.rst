@@ -37,5 +37,5 @@ timing in both modes, before and after, which was the same. Release 1.0 is commi
 The functional ECO row gives its stage's timing of the layout of release 1.1, and the release 1.1 row the
 flow's report of the same layout. Sign-off gave +21.9 ps and +4.3 ps for it. Release 1.1 is commit
 ``a0a4744``.
-The speed grade's rows are at its own period, 813.8 ps, from commit ``ffb87b5``; its sign-off row failed on
-the bench's core-reset run on the netlists (``speed_grade.rst``).
+The speed grade's rows are at its own period, 813.8 ps, from commit ``ffb87b5``; its sign-off verdict is
+SIGNOFF OPEN on the bench's core-reset run on the netlists (``speed_grade.rst``).

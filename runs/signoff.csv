@@ -33,3 +33,20 @@ teaberry_orx-eco,setup_slack_ns,0.021894
 teaberry_orx-eco,synth_cells,49867
 teaberry_orx-eco,timed_endpoints,37346
 teaberry_orx-eco,wire_length_um,367894
+teaberry_orx-fast,bench_stream_latency_cycles,8
+teaberry_orx-fast,bench_stream_rate_pct,100
+teaberry_orx-fast,bench_update_cycles,25769
+teaberry_orx-fast,bench_update_register_cycles,25755
+teaberry_orx-fast,cell_area_um2,8586.45
+teaberry_orx-fast,core_area_um2,32774.4
+teaberry_orx-fast,die_area_um2,34419.9
+teaberry_orx-fast,excepted_endpoints,3276
+teaberry_orx-fast,exceptions,17
+teaberry_orx-fast,hold_slack_ns,0.002974
+teaberry_orx-fast,max_delays_ns,4.8138
+teaberry_orx-fast,period_ns,0.8138
+teaberry_orx-fast,power_mw,110.271
+teaberry_orx-fast,setup_slack_ns,0.019413
+teaberry_orx-fast,synth_cells,52051
+teaberry_orx-fast,timed_endpoints,37481
+teaberry_orx-fast,wire_length_um,379842

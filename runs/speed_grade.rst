@@ -104,7 +104,14 @@ Sign-off
   SIGNOFF FAIL teaberry_orx-fast (not signed off): 27 passed; failed: mutants, gatesim, record
 
 Timing, the frozen check against release 1.1 (ports, pins, pin order, outline), equivalence, DRC, LVS, the
-grid and the drop (1.54%, 9.7 mV) pass. The record check only asks for a first run with ``--record``.
+grid and the drop (1.54%, 9.7 mV) pass. With the two rows below in ``tb/pending``, a second run with
+``--record`` wrote the grade's 17 figures to ``runs/signoff.csv`` and ended::
+
+  OPEN  gatesim      22 of 24 items passed, 1070 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN teaberry_orx-fast (not signed off): 27 passed; open: mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures equal those of the first run.
 
 The grade is not signed off. The bench passes on the RTL, but the netlists and the RTL as Yosys reads it fail
 run ``core_reset`` seed 3 in three cases: after a core reset of 34 clk cycles that falls 9, 21 or 24 cycles
