@@ -184,7 +184,7 @@ FECO_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(FECO_SOURCE)))
 FECO_PATCHES = $(sort $(wildcard eco/*.patch))
 FECO_DESIGN_JSON = $(FECO_SOURCE)/design.json
 FECO_RTL_FILES := $(addprefix $(FECO_SOURCE_REL)/,$(RTL_FILES))
-FECO_SOURCE_INPUTS = $(FECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv formal/*) \
+FECO_SOURCE_INPUTS = $(FECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv tb/pending formal/*) \
   scripts/eco_design.py
 functional-eco-source: $(FECO_DESIGN_JSON)
 $(FECO_SOURCE).sha256: FORCE
@@ -199,7 +199,7 @@ $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) &: $(FECO_SOURCE).sha256
 # A copy of the frozen RTL, testbench and formal files with the patches of release 1.1 and then the grade's own
 # applied in order, and a design description that names the copy and gives clk the grade's period.
 GRADE_PATCHES = $(FECO_PATCHES) $(sort $(wildcard grade/*.patch))
-GRADE_SOURCE_INPUTS = $(GRADE_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv formal/*) scripts/eco_design.py \
+GRADE_SOURCE_INPUTS = $(GRADE_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv tb/pending formal/*) scripts/eco_design.py \
   GRADE_PERIOD=$(GRADE_PERIOD)
 .PHONY: grade-source
 grade-source: $(GRADE_SOURCE)/design.json
@@ -310,6 +310,8 @@ SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 FECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-eco
 GRADE_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast
 OWN_CHECKS = clock-report physical-report scan-shift four-state
+# Checks that stand in for sign-off items listed with 'tool:' in tb/pending
+GRADE_STAND_INS = netlist-bench grade-source-check
 RECORD ?= 0
 signoff_record_1 = --record
 signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
@@ -335,7 +337,7 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(GRADE_SIGNOFF_DIR) 2>&1 \
 	  | tee $(BUILD)/reports_fast/signoff.log || true; \
 	tail -1 $(BUILD)/reports_fast/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-fast"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=fast || failed="$$failed $$check-fast"; done; \
+	for check in $(OWN_CHECKS) $(GRADE_STAND_INS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=fast || failed="$$failed $$check-fast"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS on all three layouts and every own check passed"
 
@@ -618,6 +620,66 @@ four-state-fails: $(CELL_MODELS)
 	  echo "four-state-fails: the check passed RTL without the IRQ_STATUS reset"; exit 1; fi
 	grep -q "^four_state: FAIL" $(FOUR_STATE_DIR)/bad/sim.log
 	echo "four-state-fails: the check failed on RTL without the IRQ_STATUS reset, as it must"
+
+# Stand-in for the sign-off's gate-level simulation of the speed grade
+# The sign-off's simulator loses a register update in one run of the grade's netlists (tb/pending gives the
+# trace), so the project's simulator runs the bench here: every run of the design's bench list, on the
+# synthesized and on the final netlist of the grade, four-state from an unknown start, at the grade's period. A
+# run passes on BENCH PASS with no ERROR line.
+NETLIST_BENCH_DIR = $(BUILD)/netlist_bench
+grade_bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(GRADE_SOURCE)/design.json $(1))
+NETLIST_BENCH_RUNS = $(call grade_bench_field,plusargs)
+NETLIST_BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'print($(GRADE_PERIOD) / 1000)')
+NETLIST_BENCH_NETLISTS = synth:$(GRADE_DIR)/synth/$(TOP).v final:$(BUILD)/sim_netlist/final_fast/$(TOP).v
+
+# One run of the bench: $(1) is the run's folder, $(2) the design files and $(3) the run's plusargs. The bench's
+# files come first, so that the cell models' time unit does not reach them.
+netlist_bench_run = mkdir -p $(1) && $(call simulate,$(1),teaberry_orx_tb,-I$(GRADE_SOURCE_REL)/tb \
+  $(call grade_bench_field,files) $(CELL_MODELS) $(SRAM_MODELS) $(2) $(3) \
+  +period_ns=$(NETLIST_BENCH_PERIOD_NS)) > /dev/null && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q '^ERROR' $(1)/sim.log
+
+.PHONY: netlist-bench netlist-bench-fails grade-source-check grade-source-check-fails
+netlist-bench: $(CELL_MODELS) $(GRADE_SOURCE)/design.json
+	test "$(GRADE)" = fast || { echo "netlist-bench: runs on the grade only (GRADE=fast)"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=fast SIM_STAGE=final $(BUILD)/sim_netlist/final_fast/$(TOP).v
+	rm -rf $(NETLIST_BENCH_DIR) && mkdir -p $(NETLIST_BENCH_DIR)
+	failed=""; for netlist in $(NETLIST_BENCH_NETLISTS); do \
+	  for run in $(NETLIST_BENCH_RUNS); do \
+	    folder=$(NETLIST_BENCH_DIR)/$${netlist%%:*}/$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	    if $(call netlist_bench_run,$$folder,$${netlist#*:},$${run//$(comma)/ }); then result=pass; else result=FAIL; failed="$$failed $$folder"; fi; \
+	    echo "netlist-bench: $$result $${netlist%%:*} $$run" | tee -a $(NETLIST_BENCH_DIR)/summary.txt; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "netlist-bench: failed:$$failed"; exit 1; fi
+	echo "netlist-bench: every run passed on both netlists" | tee -a $(NETLIST_BENCH_DIR)/summary.txt
+
+# The run must fail on a copy of the grade's RTL in which LAMBDA resets to 0
+netlist-bench-fails: $(CELL_MODELS) $(GRADE_SOURCE)/design.json
+	test "$(GRADE)" = fast || { echo "netlist-bench-fails: runs on the grade only (GRADE=fast)"; exit 1; }
+	rm -rf $(NETLIST_BENCH_DIR)/bad && mkdir -p $(NETLIST_BENCH_DIR)/bad
+	cp --parents $(GRADE_RTL_FILES) $(NETLIST_BENCH_DIR)/bad/
+	grep -q "^      lambda <= 24'd256;$$" $(GRADE_SOURCE)/rtl/orx_regs_core.sv
+	sed -i "s/^      lambda <= 24'd256;$$/      lambda <= 24'd0;/" $(NETLIST_BENCH_DIR)/bad/$(GRADE_SOURCE_REL)/rtl/orx_regs_core.sv
+	if $(call netlist_bench_run,$(NETLIST_BENCH_DIR)/bad,$(addprefix $(NETLIST_BENCH_DIR)/bad/,$(GRADE_RTL_FILES)),+test=core_reset +seed=3); then \
+	  echo "netlist-bench-fails: the run passed RTL whose LAMBDA resets to 0"; exit 1; fi
+	grep -q "first read of 01c is 00000000, expected 00000100" $(NETLIST_BENCH_DIR)/bad/sim.log
+	echo "netlist-bench-fails: the run failed on RTL whose LAMBDA resets to 0, as it must"
+
+# Stand-in for the sign-off's mutant run on the speed grade
+# The grade's RTL, bench and formal files must equal release 1.1's patched copy, whose sign-off ran the mutants.
+grade-source-check: $(GRADE_SOURCE)/design.json $(FECO_DESIGN_JSON)
+	diff -r $(FECO_SOURCE)/rtl $(GRADE_SOURCE)/rtl
+	diff -r $(FECO_SOURCE)/tb $(GRADE_SOURCE)/tb
+	diff -r $(FECO_SOURCE)/formal $(GRADE_SOURCE)/formal
+	echo "grade-source-check: the grade's rtl, tb and formal files equal release 1.1's"
+
+# The comparison must fail on a copy of the grade's source with one changed line
+grade-source-check-fails: $(GRADE_SOURCE)/design.json $(FECO_DESIGN_JSON)
+	rm -rf $(BUILD)/grade_source_bad && cp -r $(GRADE_SOURCE) $(BUILD)/grade_source_bad
+	sed -i "s/^      lambda <= 24'd256;$$/      lambda <= 24'd0;/" $(BUILD)/grade_source_bad/rtl/orx_regs_core.sv
+	if diff -r $(FECO_SOURCE)/rtl $(BUILD)/grade_source_bad/rtl > /dev/null; then \
+	  echo "grade-source-check-fails: a changed copy compared equal"; exit 1; fi
+	echo "grade-source-check-fails: the changed copy differs, as it must"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(GRID_DIR) $(PICTURE_DIR) $(CHECK_DIR) $(FLOW_CHECK_DIR) $(EARLY_DIR) $(BUILD)/equivalence
