@@ -17,6 +17,8 @@ FLOW_SDC = $(PROJECT)/constraints/teaberry_orx.flow.sdc
 # RTL from the design's file list
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
 RTL_FILES = $(call design_field,files)
+# The frozen RTL's files, which GRADE=fast does not replace
+FROZEN_RTL_FILES := $(RTL_FILES)
 RTL_INCLUDES = $(call design_field,inc)
 
 # Speed grade
@@ -183,8 +185,8 @@ FECO_SOURCE := $(FECO_DIR)/source
 FECO_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(FECO_SOURCE)))
 FECO_PATCHES = $(sort $(wildcard eco/*.patch))
 FECO_DESIGN_JSON = $(FECO_SOURCE)/design.json
-FECO_RTL_FILES := $(addprefix $(FECO_SOURCE_REL)/,$(RTL_FILES))
-FECO_SOURCE_INPUTS = $(FECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv tb/pending formal/*) \
+FECO_RTL_FILES := $(addprefix $(FECO_SOURCE_REL)/,$(FROZEN_RTL_FILES))
+FECO_SOURCE_INPUTS = $(FECO_PATCHES) $(DESIGN_JSON) $(FROZEN_RTL_FILES) $(wildcard rtl/models/*.v tb/*.sv tb/pending formal/*) \
   scripts/eco_design.py
 functional-eco-source: $(FECO_DESIGN_JSON)
 $(FECO_SOURCE).sha256: FORCE
