@@ -13,8 +13,9 @@ Changes in release 1.2
 ----------------------
 
 Release 1.2 is the 1.2288 GHz speed grade of release 1.1, for receivers that sample at 1228.8 MSPS. It is not
-signed off yet (see the README and *Speed grade at 1.2288 GHz* in ``runs/``), and its figures come from the
-working build of commit ``ffb87b5``.
+signed off (see the README and *Speed grade at 1.2288 GHz* in ``runs/``): two items of its sign-off stay
+open on a fault of the sign-off's simulator. Its figures come from the clean-clone build of commit
+``adbd979``, whose views ``make GRADE=fast handoff`` built and checked.
 
 What does not change: the function and register map of revision 0x02, the outline (152.203 by 226.145 um),
 every signal pin's shape, layer and position and their order, the supply pins, and the port budgets (445 ps on

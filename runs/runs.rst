@@ -24,6 +24,7 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``speed_grade.rst``           placement       +4.1      0.0       +14.3      0.0990    n/a    8,123
 ``speed_grade.rst``           final layout    +19.0     0.0       +3.0       1         0      8,587
 ``speed_grade.rst``           sign-off        +19.4     0.0       +3.0       1         0      8,587
+``speed_grade.rst``           clean clone     +19.4     0.0       +3.0       1         0      8,587
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -37,5 +38,7 @@ timing in both modes, before and after, which was the same. Release 1.0 is commi
 The functional ECO row gives its stage's timing of the layout of release 1.1, and the release 1.1 row the
 flow's report of the same layout. Sign-off gave +21.9 ps and +4.3 ps for it. Release 1.1 is commit
 ``a0a4744``.
-The speed grade's rows are at its own period, 813.8 ps, from commit ``ffb87b5``; its sign-off verdict is
-SIGNOFF OPEN on the bench's core-reset run on the netlists (``speed_grade.rst``).
+The speed grade's rows are at its own period, 813.8 ps. The first three are the working build of commit
+``ffb87b5``; the clean-clone row is the ``make signoff`` of commit ``adbd979``, which rebuilt the same layout
+from an empty build folder. Its sign-off verdict is SIGNOFF OPEN on two 'tool:' rows, gatesim and mutants,
+and ``signoff run --release`` fails on them (``speed_grade.rst``).

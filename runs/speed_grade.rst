@@ -3,8 +3,10 @@ Speed grade at 1.2288 GHz
 
 Release 1.2 is the 1.2288 GHz grade (813.8 ps) of release 1.1, built with ``make GRADE=fast eco`` in
 ``build/fast/`` and signed off with ``signoff/teaberry_orx_fast.toml``. This record covers the plan, the first
-and only layout run, and its sign-off from the working build at commit ``ffb87b5`` (the layout) with the
-checks of later commits. A clean-clone ``make signoff`` over the three configurations has not been run yet.
+and only layout run (made in the working build of commit ``ffb87b5``), the trace of the sign-off's one open
+item, and the clean clone of commit ``adbd979`` that rebuilt and signed off all three configurations with
+``make signoff RECORD=1`` from an empty build folder. That clone rebuilt the grade's layout with the same
+figures as the working build.
 
 Plan from release 1.1
 ---------------------
@@ -85,41 +87,42 @@ inverter until ``CKINV`` joined its list. The spare flops sit on the chains, so 
 Sign-off
 --------
 
-``signoff run signoff/teaberry_orx_fast.toml -j 6`` on that build (``build/signoff/teaberry_orx-fast``)::
+A clean clone of commit ``adbd979``, with ``build`` linked to an empty folder, ran ``make THREADS=8
+SIGNOFF_JOBS=6 RECORD=1 signoff`` from 16:35 to 17:56 (81 minutes). Release 1.0's rebuilt database equalled
+its recorded checksum and signed off (SIGNOFF PASS, 28 passed), release 1.1's ECO signed off with its frozen
+check (SIGNOFF PASS, 29 passed), and the grade, built in ``build/fast/``, gave (``build/reports_fast/
+signoff.log``, items shortened)::
 
-  PASS  frozen       4 of 4 items passed, 155 s
-  PASS  equiv        6 of 6 items passed, 189 s
-  PASS  slack        36 of 36 items passed, 307 s
-  PASS  clocks       16 of 16 items passed, 582 s
-  PASS  ir           2 of 2 items passed, 956 s
-  ERROR mutants      0 of 1 items passed, 986 s
-        error run: with no mutant on, run test=core_reset,seed=3 of teaberry_orx_tb does not pass on the RTL as Yosys reads it: BENCH FAIL (3 errors)
-  FAIL  gatesim      22 of 24 items passed, 1033 s
-        fail synth/test=core_reset,seed=3: fails from seed1, seed2, seed3, ones: BENCH FAIL (1 errors), after: ERROR 31128932 core reset 9 cycles into a write: first read of 01c is 00000000, expected 00000100
-  PASS  drc          3 of 3 items passed, 1142 s
-  ERROR record       0 of 1 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 188 s
+  PASS  equiv        6 of 6 items passed, 283 s
+  PASS  slack        36 of 36 items passed, 311 s
+  PASS  clocks       16 of 16 items passed, 904 s
+  PASS  bench        16 of 16 items passed, 1030 s
+  PASS  ir           2 of 2 items passed, 1048 s
+  OPEN  gatesim      22 of 24 items passed, 1134 s
+        fail synth/test=core_reset,seed=3: fails from seed1, seed2, seed3, ones: BENCH FAIL (1 errors), after:
+        ERROR 31128932 core reset 9 cycles into a write: first read of 01c is 00000000, expected 00000100 [open: tool: ...]
+        fail final/test=core_reset,seed=3: (the same)
+  OPEN  mutants      0 of 1 items passed, 1140 s
+        error run: with no mutant on, run test=core_reset,seed=3 of teaberry_orx_tb does not pass on the RTL as
+        Yosys reads it: BENCH FAIL (3 errors) [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 1251 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
   figures: bench_update_cycles=25769 bench_stream_latency_cycles=8 bench_stream_rate_pct=100 synth_cells=52051
     die_area_um2=34420 cell_area_um2=8586.5 power_mw=110.27 period_ns=0.8138 setup_slack_ns=0.019413
     hold_slack_ns=0.002974
-  SIGNOFF FAIL teaberry_orx-fast (not signed off): 27 passed; failed: mutants, gatesim, record
+  SIGNOFF OPEN teaberry_orx-fast (not signed off): 27 passed; open: mutants, gatesim; not applicable: antenna,
+    rebuilt, levels, faults, record
 
-Timing, the frozen check against release 1.1 (ports, pins, pin order, outline), equivalence, DRC, LVS, the
-grid and the drop (1.54%, 9.7 mV) pass. With the two rows below in ``tb/pending``, a second run with
-``--record`` wrote the grade's 17 figures to ``runs/signoff.csv`` and ended::
-
-  OPEN  gatesim      22 of 24 items passed, 1070 s
-  N/A   record       17 figures were written to runs/signoff.csv, not compared
-  SIGNOFF OPEN teaberry_orx-fast (not signed off): 27 passed; open: mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
-
-The figures equal those of the first run.
+The record wrote the same figures as the committed ``runs/signoff.csv`` for all three configurations, so the
+file did not change. Every own check passed on all three layouts, the grade's stand-ins included; ``make
+signoff`` exited 2 on the grade's verdict alone (``signoff: failed: signoff-fast``). The working build's two
+earlier runs of the grade, before and after the rows entered ``tb/pending``, gave the same figures.
 
 The grade is not signed off. The bench passes on the RTL, but the netlists and the RTL as Yosys reads it fail
 run ``core_reset`` seed 3 in three cases: after a core reset of 34 clk cycles that falls 9, 21 or 24 cycles
-into a write of LAMBDA, the first read of LAMBDA returns 0. The specification's minimum core reset is 3 pclk
-cycles, which it gives as 34 clk cycles at 889 ps; the bench holds ``rst_n`` for those 34 cycles, which at
-813.8 ps last 27.7 ns, under 3 pclk cycles (30 ns, or 37 cycles at 813.8 ps). The bench that the mutants
-check compiled from the RTL as Yosys reads it was run again on this test alone at other periods
-(``+period_ns``, seed 3):
+into a write of LAMBDA, the first read of LAMBDA returns 0. The bench that the mutants check compiled from the
+RTL as Yosys reads it was run again on this test alone at other periods (``+period_ns``, seed 3):
 
 ===========  ====================  ======
 Period (ns)  34 cycles of reset    Errors
@@ -134,37 +137,100 @@ Period (ns)  34 cycles of reset    Errors
 0.889        30.2 ns               0
 ===========  ====================  ======
 
-The misses follow the reset's length in time, not the clock, which points to the short reset. The mechanism
-inside the design is not found. A read that returns 0 without PSLVERR looks like a response taken from the
-core half's reset registers, but a reading of the RTL rules out a stale acknowledge in zero-delay simulation:
-the acknowledge falls and the core-in-reset flag rises on the same clk edge, so the APB half sees both on the
-same pclk edge. A small bench of the register block alone, with the reset synchronizer, 34-cycle core resets
-at 814 ps, write offsets 0 to 57 and 100 pclk phases, did not fail on the source RTL nor on a copy read by
-Yosys. The compiled bench of the mutants check differs from the bench check's only in the modules that it
-takes as Yosys reads them, and it fails the same way with every register starting at zero and from four random
-start states. The next step is a trace of the whole bench at offset 9 on the RTL as Yosys reads it (the core
-half's take, access and register clock, and LAMBDA), to tell a fault of the design from an order of events at
-one instant that zero-delay simulation of gated clocks can resolve either way.
+Trace of the miss
+-----------------
 
-If the short reset is the cause, the locked bench's 34 cycles misstate the minimum for the grade, and either
-the bench needs 37 cycles at 813.8 ps or the bridge must hold the core-in-reset flag long enough for 34.
-Both rows stand in ``tb/pending``. No mutant ran on the grade's RTL, because the
-run without a mutant fails first; the RTL is release 1.1's, on which 27 of 30 and 18 of 20 mutants were caught.
+The misses are the sign-off's simulator's, not the design's. The RTL was read by Yosys as the mutants check
+reads it (its script, with the names kept and written out as Verilog) and built with the locked bench and the
+same simulator options, plus a value-change dump from 31.01 us; it failed the same three cases. Around the
+core reset 9 cycles into the write (pclk phase 2.932 ns, times in ns)::
+
+  31088.932  psel 1, pwrite 1, paddr 01c           the write's setup phase
+  31096.121  rst_n 0                               core reset, 9 clk cycles in
+  31107.932  request 1, request_write 1            the APB half raises the write's request
+  31117.932  core_reset_sync 1                     the core-in-reset flag reaches pclk
+  31123.797  rst_n 1                               34 clk cycles later
+  31127.932  pready 1, pslverr 1, request 0        the write ends with PSLVERR
+  31137.932  pready 0, core_reset_sync 0           the flag falls at the edge where pready falls;
+                                                   psel is still high for 1 ns, so accept is 1 for 1 ns
+  31139.932  psel 1, pwrite 0                      the read's setup phase; the next value of
+                                                   request_write (accept ? pwrite : request_write) is 0
+  31147.932  request 1, request_write stays 1      the register misses its new value
+  31149.745  access_write 1, access_wdata 109      the core performs a second write of LAMBDA
+  31177.932  pready 1, prdata 0                    the read ends normally with the write's response, 0
+
+At 31147.932 the two registers ``request`` and ``request_write`` are loaded on the same edge from the same
+``accept``; ``request`` takes it, while ``request_write`` keeps its old value, although the multiplexer in
+front of it, dumped with ``--trace-underscore``, held 0 from 31139.932 on. A register that samples a value
+held for 8 ns can't miss it in a zero-delay model of this netlist, so the simulator's schedule is at fault:
+built with its optimisation off (``-O0``), the same netlist and bench do not end even the first APB transfer.
+The project's simulator, given the same netlist and a copy of the bench with a plusarg for the pclk phase, met
+the same case at the same phase (at 30597.932, since its random streams differ: the write ends with PSLVERR on
+the edge where the flag falls, and the read's setup phase follows), loaded 0 into ``request_write`` and passed
+the whole run; so did the synthesized and final netlists there.
+
+The case needs a write that ends with PSLVERR at the pclk edge on which the core-in-reset flag falls, with
+``psel`` still high for that nanosecond. That happens when the flag stays up for two pclk edges only, that
+is when the 34 cycles of reset last less than about three pclk cycles, which explains the sweep above. The
+specification gives the minimum core reset as 3 pclk cycles (37 clk cycles at 813.8 ps), and the locked bench
+holds 34 at every period; 27.7 ns still keeps the flag over two pclk edges, which is what the APB half needs,
+and the runs that hit the case pass in the project's simulator. A bench that held the reset for 37 cycles at
+the grade's clock would not reach the case, and the locked bench can't be changed, so no limit or bench row is
+listed as a misstatement.
+
+The ``gatesim`` and ``mutants`` rows in ``tb/pending`` are therefore 'tool:' rows. Their stand-ins:
+
+* ``make GRADE=fast netlist-bench`` runs every run of the bench's list on the grade's synthesized and final
+  netlists in the project's simulator, four-state from an unknown start, at 813.8 ps. All 24 passed on the
+  working build of commit ``adbd979`` and again in its clean clone's ``make signoff``; ``netlist-bench-fails`` sees the run fail on RTL whose LAMBDA resets to
+  0. The sign-off runs each netlist from four two-state start states; the stand-in runs one four-state start,
+  and two runs of ``core_reset`` from two-state starts (all ones, random seed 2) also passed on the final
+  netlist.
+* ``make GRADE=fast grade-source-check`` shows that the grade's RTL, bench and formal files equal release
+  1.1's patched copy, on which release 1.1's sign-off ran the mutants at 889 ps (27 of 30 and 18 of 20
+  caught). No mutant run at 813.8 ps is done. ``grade-source-check-fails`` sees it fail on a changed copy.
 
 Own checks
 ----------
 
-With ``GRADE=fast`` on the final layout and netlist: the clock report gave 232.3 ps of insertion and 21.4 ps
-of skew at SS, with every SRAM clock pin between 211.0 and 229.6 ps; the physical report gave 4,559 hold
-buffers (4.45% of the standard-cell area), 4,087 SLVT cells (6.85%), 612 spare cells in 68 groups (0.92% of the
-standard-cell area), utilization 59.1%; the scan shift passed all eight chains; the four-state reset check
-passed on the RTL and the netlist. ``make GRADE=fast handoff handoff-fails`` built the views in
-``build/handoff_fast/`` and every check passed and failed on its bad copy. Its stand-alone constraints set
-``core_period`` to 813.8.
+In the clean clone's ``make signoff``, with ``GRADE=fast`` on the final layout and netlist: the clock report
+gave 232.3 ps of insertion and 21.4 ps of skew at SS, with every SRAM clock pin between 211.0 and 229.6 ps; the
+physical report gave 4,559 hold buffers (4.45% of the standard-cell area), 4,087 SLVT cells (6.85%), 612
+spare cells in 68 groups (0.92% of the standard-cell area), utilization 59.1%; the scan shift passed all eight
+chains (1,246 or 1,247 flops in chains 0 to 6, 84 on pclk in chain 7); the four-state reset check passed on the
+RTL and the netlist; ``netlist-bench`` passed 24 of 24 runs and ``grade-source-check`` found the sources
+equal.
 
-Not run
--------
+Release run and hand-off
+------------------------
 
-A clean clone's ``make signoff`` over release 1.0, release 1.1 and the grade, and ``signoff run --release`` on
-the grade, have not been run. Release 1.0's database was rebuilt with the changed constraints and settings
-files and equals its recorded checksum (``make release-1-0-check``).
+On the same build, ``make GRADE=fast handoff handoff-fails`` built the views in ``build/handoff_fast/``: GDS,
+LEF, netlist, SPEF at SS, TT and FF, Liberty for both modes at SS, TT and FF with the clock latency at each
+port, and the stand-alone constraints of both modes with ``core_period`` at 813.8. Every check passed, and
+every check failed on its bad copy. ``make LAYOUT=eco handoff`` then built release 1.1's views on the same
+build: the two LEF abstracts have the same size (152.203 by 226.145) and the same 205 pins, each pin's text
+equal (direction, use, layer and rectangles) and in the same order.
+
+One slip on the way: a first hand-off call there was given ``THREADS=4``, which changed the synthesis stamp, so
+it began to synthesize the grade again and deleted the synthesized netlist before it was stopped; a release run
+started a minute earlier, which reads that netlist, was stopped too. ``make THREADS=8 GRADE=fast eco`` then
+synthesized it again at 8 threads; the netlist's hash equalled the one that the floorplan stamp had recorded,
+and the floorplan and placement, rerun because their stamps had changed in the stopped call, gave a byte-equal
+placed database, so clock tree synthesis and the later stages were not rerun. The ``make signoff`` run had
+finished before the slip; the hand-off above and the release run below came after the repair.
+
+``signoff run signoff/teaberry_orx_fast.toml --release -j 6`` on that build (18:18 to 18:39)::
+
+  ERROR mutants      0 of 1 items passed, 932 s
+        error run: with no mutant on, run test=core_reset,seed=3 of teaberry_orx_tb does not pass on the RTL as
+        Yosys reads it: BENCH FAIL (3 errors), after: ERROR 31188932 core reset 9 cycles into a write: first read
+        of 01c is 00000000, expected 00000100
+  FAIL  gatesim      22 of 24 items passed, 1054 s
+  PASS  drc          3 of 3 items passed, 1283 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL teaberry_orx-fast (not signed off): 28 passed; failed: mutants, gatesim; not applicable: antenna,
+    rebuilt, levels, faults
+
+A release admits no open row, so the two 'tool:' rows fail it; every other check passed, and the recorded
+figures matched (``record``). Release 1.2 is therefore not released as signed off; its views above are built
+from the grade's routed layout, which is its best and only one.
