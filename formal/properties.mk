@@ -6,7 +6,8 @@ PROPERTY_SOURCE = $(PROJECT)
 PROPERTY_SETS = swap irq_status saturation update_cycles
 PROPERTY_TASKS = prove cover
 
-.PHONY: properties properties-fails functional-eco-properties functional-eco-properties-fails
+.PHONY: properties properties-fails functional-eco-properties functional-eco-properties-fails \
+  metal-eco-properties metal-eco-properties-fails
 
 # One task of a property set
 # $(1) is the set, $(2) the task, $(3) the RTL folder and $(4) the work folder, beside which the log is written.
@@ -104,10 +105,12 @@ functional-eco-properties functional-eco-properties-fails: private PROPERTY_SOUR
 functional-eco-properties: functional-eco-source
 	$(every_property)
 
-functional-eco-properties-fails: functional-eco-source
-	rm -rf $(PROPERTY_DIR)/wrong && mkdir -p $(PROPERTY_DIR)/wrong
-
-# Clear after setting, as in the release 1.0 copy, so the checks of bits 3 to 0 still fail
+# Wrong copies of release 1.1's RTL for the irq_status set
+# Each sed is checked on the source before and on the copy after, so a copy that the sed missed stops the run.
+# The copies are, in order: release 1.0's order of clear and set, which still breaks bits 3 to 0; a clearing
+# write that wins over a saturated sample for bit 4 only; a saturated sample that drops the clearing write of the
+# other bits; bit 4 set only for the samples that SATURATION counts.
+define revision_2_wrong_copies
 	$(call wrong_copy,irq_status)
 	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
 	sed -i 's/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= (irq_status | irq_events) \& ~irq_cleared;/' \
@@ -115,7 +118,6 @@ functional-eco-properties-fails: functional-eco-source
 	grep -q 'irq_status <= (irq_status | irq_events) & ~irq_cleared;' $(PROPERTY_DIR)/wrong/irq_status/rtl/orx_regs_core.sv
 	$(call expect_failure,irq_status)
 
-# Let a clearing write win over a saturated sample for bit 4 only
 	$(call wrong_copy,irq_status_clear_wins)
 	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
 	sed -i "s/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= (irq_status \& ~irq_cleared) | (irq_events \& ~{irq_cleared[4], 4'd0});/" \
@@ -124,7 +126,6 @@ functional-eco-properties-fails: functional-eco-source
 	  $(PROPERTY_DIR)/wrong/irq_status_clear_wins/rtl/orx_regs_core.sv
 	$(call expect_failure,irq_status,irq_status_clear_wins)
 
-# Drop the clearing write in the cycle of a saturated sample, so the other written bits stay set
 	$(call wrong_copy,irq_status_write_dropped)
 	grep -q '^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
 	sed -i "s/^      irq_status <= (irq_status & ~irq_cleared) | irq_events;$$/      irq_status <= fir_saturated ? (irq_status | irq_events) : ((irq_status \& ~irq_cleared) | irq_events);/" \
@@ -133,7 +134,6 @@ functional-eco-properties-fails: functional-eco-source
 	  $(PROPERTY_DIR)/wrong/irq_status_write_dropped/rtl/orx_regs_core.sv
 	$(call expect_failure,irq_status,irq_status_write_dropped)
 
-# Set bit 4 only for the samples that SATURATION counts, which misses the one in the cycle of a SATURATION write
 	$(call wrong_copy,irq_status_counted_only)
 	grep -q '^  assign irq_events = {fir_saturated, event_error, ' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
 	sed -i "s/^  assign irq_events = {fir_saturated, event_error, /  assign irq_events = {fir_saturated \& (saturation != 16'hFFFF) \& ~(write \& (access_address == ADDRESS_SATURATION)), event_error, /" \
@@ -141,5 +141,77 @@ functional-eco-properties-fails: functional-eco-source
 	grep -q "assign irq_events = {fir_saturated & (saturation != 16'hFFFF) & ~(write & (access_address == ADDRESS_SATURATION)), " \
 	  $(PROPERTY_DIR)/wrong/irq_status_counted_only/rtl/orx_regs_core.sv
 	$(call expect_failure,irq_status,irq_status_counted_only)
+endef
+
+functional-eco-properties-fails: functional-eco-source
+	rm -rf $(PROPERTY_DIR)/wrong && mkdir -p $(PROPERTY_DIR)/wrong
+	$(revision_2_wrong_copies)
+
+	echo "$@: every property failed on its wrong copy, as it must"
+
+# Properties of the metal-only ECO
+# The same sets run on the copy of rtl/ and formal/ that the patches in eco/ and then metal_eco/ make.
+metal-eco-properties metal-eco-properties-fails: private PROPERTY_DIR = $(METAL_DIR)/properties
+metal-eco-properties metal-eco-properties-fails: private PROPERTY_SOURCE = $(METAL_SOURCE)
+
+metal-eco-properties: $(METAL_SOURCE)/design.json
+	$(every_property)
+
+metal-eco-properties-fails: $(METAL_SOURCE)/design.json
+	rm -rf $(PROPERTY_DIR)/wrong && mkdir -p $(PROPERTY_DIR)/wrong
+
+# Break bits 4 to 0 as in release 1.1, since the checker now holds bit 5 beside them
+	$(revision_2_wrong_copies)
+
+# Clear after setting for bit 5, so a clearing write wins over a flagged sample
+	$(call wrong_copy,irq_status_headroom_clear_wins)
+	grep -q '^      headroom_status <= (headroom_status & ~headroom_cleared) | obs_headroom;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i 's/^      headroom_status <= (headroom_status & ~headroom_cleared) | obs_headroom;$$/      headroom_status <= (headroom_status | obs_headroom) \& ~headroom_cleared;/' \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_clear_wins/rtl/orx_regs_core.sv
+	grep -q 'headroom_status <= (headroom_status | obs_headroom) & ~headroom_cleared;' \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_clear_wins/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_headroom_clear_wins)
+
+# Leave bit 5 out of the clearing write
+	$(call wrong_copy,irq_status_headroom_not_cleared)
+	grep -q '^      headroom_status <= (headroom_status & ~headroom_cleared) | obs_headroom;$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i 's/^      headroom_status <= (headroom_status & ~headroom_cleared) | obs_headroom;$$/      headroom_status <= headroom_status | obs_headroom;/' \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_not_cleared/rtl/orx_regs_core.sv
+	grep -q '^      headroom_status <= headroom_status | obs_headroom;$$' \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_not_cleared/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_headroom_not_cleared)
+
+# Clock bit 5 and its enable by the register file's gated clock, so a flagged sample with the gate closed is lost
+	$(call wrong_copy,irq_status_headroom_gated)
+	grep -A 2 '^  assign headroom_cleared = ' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv | grep -q '^  always_ff @(posedge clk) begin$$'
+	sed -i '/^  assign headroom_cleared = /,/^  always_ff @(posedge clk) begin$$/s/^  always_ff @(posedge clk) begin$$/  always_ff @(posedge register_clk) begin/' \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_gated/rtl/orx_regs_core.sv
+	grep -A 2 '^  assign headroom_cleared = ' $(PROPERTY_DIR)/wrong/irq_status_headroom_gated/rtl/orx_regs_core.sv | \
+	  grep -q '^  always_ff @(posedge register_clk) begin$$'
+	$(call expect_failure,irq_status,irq_status_headroom_gated)
+
+# Take the headroom enable from bit 4 of the write
+	$(call wrong_copy,irq_status_headroom_enable_bit)
+	grep -q '^        headroom_enable <= access_wdata\[5\];$$' $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i 's/^        headroom_enable <= access_wdata\[5\];$$/        headroom_enable <= access_wdata[4];/' \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_enable_bit/rtl/orx_regs_core.sv
+	grep -q '^        headroom_enable <= access_wdata\[4\];$$' $(PROPERTY_DIR)/wrong/irq_status_headroom_enable_bit/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_headroom_enable_bit)
+
+# Hold bit 5 through the core reset
+	$(call wrong_copy,irq_status_headroom_status_no_reset)
+	grep -q "^      headroom_status <= 1'b0;$$" $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i "s/^      headroom_status <= 1'b0;$$/      headroom_status <= headroom_status;/" \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_status_no_reset/rtl/orx_regs_core.sv
+	grep -q '^      headroom_status <= headroom_status;$$' $(PROPERTY_DIR)/wrong/irq_status_headroom_status_no_reset/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_headroom_status_no_reset)
+
+# Hold the headroom enable through the core reset
+	$(call wrong_copy,irq_status_headroom_enable_no_reset)
+	grep -q "^      headroom_enable <= 1'b0;$$" $(PROPERTY_SOURCE)/rtl/orx_regs_core.sv
+	sed -i "s/^      headroom_enable <= 1'b0;$$/      headroom_enable <= headroom_enable;/" \
+	  $(PROPERTY_DIR)/wrong/irq_status_headroom_enable_no_reset/rtl/orx_regs_core.sv
+	grep -q '^      headroom_enable <= headroom_enable;$$' $(PROPERTY_DIR)/wrong/irq_status_headroom_enable_no_reset/rtl/orx_regs_core.sv
+	$(call expect_failure,irq_status,irq_status_headroom_enable_no_reset)
 
 	echo "$@: every property failed on its wrong copy, as it must"
