@@ -59,16 +59,18 @@ ECO_DIR = $(STAGE_ROOT)/eco
 
 # Layout that the own checks, the hand-off views and the picture read
 # release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
-# 1.1 and fast that of the speed grade, which GRADE=fast builds. Each has its own folders of reports, simulations
-# and views.
+# 1.1, fast that of the speed grade and metal that of the metal-only ECO of release 1.3, which GRADE=fast builds.
+# Each has its own folders of reports, simulations and views.
 LAYOUT ?= $(if $(filter fast,$(GRADE)),fast,release)
 LAYOUT_DIR_release = $(ECO_DIR)
 LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
 LAYOUT_DIR_fast = $(ECO_DIR)
+LAYOUT_DIR_metal = $(METAL_LAYOUT_DIR)
 LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
 layout_suffix_release =
 layout_suffix_eco = _eco
 layout_suffix_fast = _fast
+layout_suffix_metal = _metal
 LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
 GRID_DIR = $(STAGE_ROOT)/grid
@@ -215,6 +217,9 @@ $(GRADE_SOURCE)/design.json: $(GRADE_SOURCE).sha256
 GRADE_RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
 $(GRADE_RTL_FILES): $(GRADE_SOURCE)/design.json
 
+# Release 1.3
+include flow/metal_eco.mk
+
 # Synthesis of the patched RTL with the frozen synthesis script
 FECO_SYNTH_DIR = $(FECO_DIR)/synth
 FECO_SYNTH_INPUTS = $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
@@ -302,18 +307,24 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
 
 # Sign-off
-# The three layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
-# functional ECO of release 1.1 on it, and the speed grade of release 1.2 in its own folder. Each is signed off
-# with its own configuration, and the project's own checks run on each (the scan shift and the four-state check
-# simulate its final netlist). Every check runs, and the target fails where any fails or a verdict is not SIGNOFF
-# PASS. RECORD=1 records the figures.
+# The four layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
+# functional ECO of release 1.1 on it, the speed grade of release 1.2 in its own folder, and the metal-only ECO
+# of release 1.3 on the grade. Each is signed off with its own configuration, and the project's own checks run on
+# each (the scan shift and the four-state check simulate its final netlist). Every check runs, and the target
+# fails where any fails or a verdict is not SIGNOFF PASS, but for releases 1.2 and 1.3, whose verdict may be
+# SIGNOFF OPEN on rows that tb/pending lists as faults of the sign-off command ('tool:'), with their stand-ins run
+# here. RECORD=1 records the figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 FECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-eco
 GRADE_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast
+METAL_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast-eco
 OWN_CHECKS = clock-report physical-report scan-shift four-state
 # Checks that stand in for sign-off items listed with 'tool:' in tb/pending
 GRADE_STAND_INS = netlist-bench grade-source-check
+# Checks of release 1.3 beyond the own checks: the mask list, and the stand-ins of its 'tool:' rows
+METAL_CHECKS = mask-list metal-chain-order
+METAL_STAND_INS = netlist-bench metal-mutants
 RECORD ?= 0
 signoff_record_1 = --record
 signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
@@ -338,10 +349,18 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	mkdir -p $(BUILD)/reports_fast; \
 	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(GRADE_SIGNOFF_DIR) 2>&1 \
 	  | tee $(BUILD)/reports_fast/signoff.log || true; \
-	tail -1 $(BUILD)/reports_fast/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-fast"; \
+	$(PYTHON) scripts/verdict.py $(GRADE_SIGNOFF_DIR)/report.json || failed="$$failed signoff-fast"; \
 	for check in $(OWN_CHECKS) $(GRADE_STAND_INS); do $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=fast || failed="$$failed $$check-fast"; done; \
+	echo "signoff: release 1.3, the metal-only ECO"; \
+	$(MAKE) --no-print-directory GRADE=fast metal-eco metal-eco-synth || failed="$$failed build-metal"; \
+	mkdir -p $(BUILD)/reports_metal; \
+	signoff run signoff/$(TOP)_fast_eco.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(METAL_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_metal/signoff.log || true; \
+	$(PYTHON) scripts/verdict.py $(METAL_SIGNOFF_DIR)/report.json || failed="$$failed signoff-metal"; \
+	for check in $(OWN_CHECKS) $(METAL_CHECKS) $(METAL_STAND_INS); do \
+	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=fast LAYOUT=metal || failed="$$failed $$check-metal"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS on all three layouts and every own check passed"
+	echo "signoff: every verdict and every own check passed (see above for releases 1.2 and 1.3)"
 
 # Pins of release 1.1
 # The grade places its pins from a table taken from release 1.1's final DEF. The committed table must equal one
@@ -528,6 +547,7 @@ handoff-fails: handoff-check
 # Picture of the final layout for the README
 # The speed grade's picture has a file of its own.
 layout_picture_file_fast = doc/layout_fast.png
+layout_picture_file_metal = doc/layout_metal.png
 LAYOUT_PICTURE = $(or $(layout_picture_file_$(LAYOUT)),doc/layout.png)
 layout-picture: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(BUILD)/layout_picture$(LAYOUT_SUFFIX)
@@ -553,6 +573,7 @@ SIM_NETLIST = $(BUILD)/sim_netlist/$(SIM_STAGE)$(LAYOUT_SUFFIX)/$(TOP).v
 four_state_rtl_release = $(RTL_FILES)
 four_state_rtl_eco = $(FECO_RTL_FILES)
 four_state_rtl_fast = $(GRADE_RTL_FILES)
+four_state_rtl_metal = $(METAL_RTL_FILES)
 FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
@@ -626,27 +647,33 @@ four-state-fails: $(CELL_MODELS)
 	grep -q "^four_state: FAIL" $(FOUR_STATE_DIR)/bad/sim.log
 	echo "four-state-fails: the check failed on RTL without the IRQ_STATUS reset, as it must"
 
-# Stand-in for the sign-off's gate-level simulation of the speed grade
+# Stand-in for the sign-off's gate-level simulation of the speed grade and of release 1.3
 # The sign-off's simulator loses a register update in one run of the grade's netlists (tb/pending gives the
 # trace), so the project's simulator runs the bench here: every run of the design's bench list, on the
-# synthesized and on the final netlist of the grade, four-state from an unknown start, at the grade's period. A
-# run passes on BENCH PASS with no ERROR line.
-NETLIST_BENCH_DIR = $(BUILD)/netlist_bench
-grade_bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(GRADE_SOURCE)/design.json $(1))
+# synthesized and on the final netlist of the layout, four-state from an unknown start, at the grade's period. A
+# run passes on BENCH PASS with no ERROR line. LAYOUT=metal takes release 1.3's sources, bench and netlists.
+NETLIST_BENCH_DIR = $(BUILD)/netlist_bench$(LAYOUT_SUFFIX)
+bench_source_fast = $(GRADE_SOURCE)
+bench_source_metal = $(METAL_SOURCE)
+BENCH_SOURCE = $(bench_source_$(LAYOUT))
+BENCH_SOURCE_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(BENCH_SOURCE)))
+grade_bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(BENCH_SOURCE)/design.json $(1))
 NETLIST_BENCH_RUNS = $(call grade_bench_field,plusargs)
 NETLIST_BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'print($(GRADE_PERIOD) / 1000)')
-NETLIST_BENCH_NETLISTS = synth:$(GRADE_DIR)/synth/$(TOP).v final:$(BUILD)/sim_netlist/final_fast/$(TOP).v
+bench_netlists_fast = synth:$(GRADE_DIR)/synth/$(TOP).v final:$(BUILD)/sim_netlist/final_fast/$(TOP).v
+bench_netlists_metal = synth:$(METAL_SYNTH_DIR)/$(TOP).v final:$(BUILD)/sim_netlist/final_metal/$(TOP).v
+NETLIST_BENCH_NETLISTS = $(bench_netlists_$(LAYOUT))
 
 # One run of the bench: $(1) is the run's folder, $(2) the design files and $(3) the run's plusargs. The bench's
 # files come first, so that the cell models' time unit does not reach them.
-netlist_bench_run = mkdir -p $(1) && $(call simulate,$(1),teaberry_orx_tb,-I$(GRADE_SOURCE_REL)/tb \
+netlist_bench_run = mkdir -p $(1) && $(call simulate,$(1),teaberry_orx_tb,-I$(BENCH_SOURCE_REL)/tb \
   $(call grade_bench_field,files) $(CELL_MODELS) $(SRAM_MODELS) $(2) $(3) \
   +period_ns=$(NETLIST_BENCH_PERIOD_NS)) > /dev/null && grep -q '^BENCH PASS' $(1)/sim.log && ! grep -q '^ERROR' $(1)/sim.log
 
 .PHONY: netlist-bench netlist-bench-fails grade-source-check grade-source-check-fails
-netlist-bench: $(CELL_MODELS) $(GRADE_SOURCE)/design.json
+netlist-bench: $(CELL_MODELS) $(BENCH_SOURCE)/design.json
 	test "$(GRADE)" = fast || { echo "netlist-bench: runs on the grade only (GRADE=fast)"; exit 1; }
-	$(MAKE) --no-print-directory GRADE=fast SIM_STAGE=final $(BUILD)/sim_netlist/final_fast/$(TOP).v
+	$(MAKE) --no-print-directory GRADE=fast LAYOUT=$(LAYOUT) SIM_STAGE=final $(BUILD)/sim_netlist/final$(LAYOUT_SUFFIX)/$(TOP).v
 	rm -rf $(NETLIST_BENCH_DIR) && mkdir -p $(NETLIST_BENCH_DIR)
 	failed=""; for netlist in $(NETLIST_BENCH_NETLISTS); do \
 	  for run in $(NETLIST_BENCH_RUNS); do \

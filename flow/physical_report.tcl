@@ -82,18 +82,59 @@ if {$slvt_share > $slvt_share_limit} { miss [format "SLVT cells are %.2f%% of th
 
 # Spare cells
 # A grade for production carries spare groups, named spare_GROUP_ROLE, for later metal-only ECOs. Each group's
-# place and cells are listed in spare_cells.txt.
+# place and cells are listed in spare_cells.txt, each cell marked used or free. A spare is free while every
+# input but a flop's clock, scan enable and scan input is on its group's tie net and a gate's output is open.
+proc spare_state {inst tie_net} {
+  set flop [string match SDF* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && !($flop && $pin in {CLK SE SI}) && [$iterm getNet] ne $tie_net} { return used }
+    if {!$flop && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return used }
+  }
+  return free
+}
 if {$spare_cells} {
   say [format "spare cells           %d in %d groups, %.1f um2, %.2f%% of the standard-cell area" $spare_cells \
     [dict size $spare_groups] $spare_area [expr {100.0 * $spare_area / $cell_area}]]
   set list [open $reports/spare_cells.txt w]
-  puts $list "# Spare cells of [file tail $::env(STAGE_DB)]: group, x and y of its first cell (um), then each cell and master"
+  puts $list "# Spare cells of [file tail $::env(STAGE_DB)]: group, x and y of its first cell (um), cells used, then each cell, master and state"
+  set used_roles {}
+  set free_roles {}
   dict for {group members} $spare_groups {
     set first [$block findInst [lindex [lindex $members 0] 0]]
+    set tie [$block findInst spare_${group}_tie]
+    if {$tie eq "NULL"} {
+      miss "spare group $group has no tie cell"
+      continue
+    }
+    set tie_net NULL
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} { set tie_net [$iterm getNet] }
+    }
+    set entries {}
+    set used 0
+    foreach member $members {
+      lassign $member name master
+      regexp {^spare_[0-9]+_(.*)$} $name -> role
+      if {$role eq "tie"} {
+        lappend entries "$name $master tie"
+        continue
+      }
+      set state [spare_state [$block findInst $name] $tie_net]
+      if {$state eq "used"} {
+        incr used
+        dict incr used_roles $role
+      } else {
+        dict incr free_roles $role
+      }
+      lappend entries "$name $master $state"
+    }
     lassign [$first getLocation] x y
-    puts $list [format "%s %.3f %.3f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $members { }]]
+    puts $list [format "%s %.3f %.3f %d %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $used [join $entries {, }]]
   }
   close $list
+  say "spare cells used      [expr [join [concat 0 [dict values $used_roles]] +]]: [join [lmap {role count} $used_roles { list $count $role }] {, }]"
+  say "spare cells free      [expr [join [concat 0 [dict values $free_roles]] +]]: [join [lmap {role count} $free_roles { list $count $role }] {, }]"
 } else {
   say "spare cells           none"
 }
