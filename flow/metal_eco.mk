@@ -111,6 +111,29 @@ $(METAL_LAYOUT_DIR)/$(TOP).gds: $(METAL_LAYOUT_DIR).sha256
 	$(PYTHON) scripts/eco_summary.py $(METAL_REPORT_DIR) $(METAL_PATCH_DIR)/reports/metal_eco_summary.txt $(METAL_LAYOUT_DIR)/reports/metal_eco_repair.txt
 metal-eco: $(METAL_LAYOUT_DIR)/$(TOP).gds
 
+# Mask list of release 1.3 against release 1.2
+# A layer-by-layer comparison of the two GDS files lists the masks that change, and fails on a front-end layer or
+# on a layer that the sign-off configuration keeps.
+MASK_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+MASK_BAD_DIR = $(METAL_DIR)/mask_list_bad
+mask_list = $(MASK_PYTHON) scripts/mask_list.py $(1) $(2) $(TOP) signoff/teaberry_orx_fast_eco.toml $(3) \
+  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --threads 4
+.PHONY: mask-list mask-list-fails
+mask-list: $(METAL_LAYOUT_DIR)/$(TOP).gds
+	mkdir -p $(METAL_REPORT_DIR)
+	$(call mask_list,$(METAL_START_DIR)/$(TOP).gds,$(METAL_LAYOUT_DIR)/$(TOP).gds,$(METAL_REPORT_DIR)/mask_list.txt)
+
+# The check must fail on release 1.2 with one cell moved by a site, and name a front-end layer
+mask-list-fails: $(METAL_START_DIR)/$(TOP).gds
+	rm -rf $(MASK_BAD_DIR) && mkdir -p $(MASK_BAD_DIR)
+	$(MASK_PYTHON) tests/masks/make_bad.py $(METAL_START_DIR)/$(TOP).gds $(MASK_BAD_DIR)/moved_cell.gds $(TOP)
+	if $(call mask_list,$(METAL_START_DIR)/$(TOP).gds,$(MASK_BAD_DIR)/moved_cell.gds,$(MASK_BAD_DIR)/mask_list.txt) \
+	  > $(MASK_BAD_DIR)/output.txt; then \
+	  cat $(MASK_BAD_DIR)/output.txt; echo "mask-list-fails: the check passed a moved cell"; exit 1; fi
+	grep "^FAIL: front-end layer" $(MASK_BAD_DIR)/output.txt || \
+	  { echo "mask-list-fails: the check failed without naming a front-end layer"; exit 1; }
+	echo "mask-list-fails: the check failed on the moved cell and named front-end layers, as it must"
+
 endif
 
 # Scan chains of release 1.3 against release 1.2's
@@ -140,3 +163,21 @@ metal-chain-order-fails: metal-chain-order
 verdict-fails:
 	if $(PYTHON) scripts/verdict.py tests/verdict/open_not_tool.json; then echo "verdict-fails: an open item without 'tool:' passed"; exit 1; fi
 	echo "verdict-fails: the open item without 'tool:' failed, as it must"
+
+# Spare selection of release 1.3 on the placed grade
+# The taps are found in the placed netlist, and the ECO chooses and connects its spares without routing, so CI
+# sees the circuit fit the spares before the grade is routed.
+METAL_SELECT_DIR = $(METAL_DIR)/selection
+.PHONY: metal-eco-selection
+ifeq ($(GRADE),fast)
+metal-eco-selection: $(PLACE_DIR)/$(TOP).def
+	rm -rf $(METAL_SELECT_DIR) && mkdir -p $(METAL_SELECT_DIR)
+	STAGE_DB=$(PLACE_DIR)/results/3_place.odb STAGE_NETLIST=$(METAL_SELECT_DIR)/placed.v \
+	  $(call run_layout_script,$(PROJECT)/scripts/scan_shift/write_netlist.tcl,$(METAL_SELECT_DIR)/write_netlist.log)
+	$(PYTHON) scripts/eco_taps.py $(METAL_SELECT_DIR)/placed.v --liberty $(SLOW_LIBS) --taps $(METAL_SELECT_DIR)/taps.tcl \
+	  --report $(METAL_SELECT_DIR)/taps.txt
+	STAGE_DB=$(PLACE_DIR)/results/3_place.odb STAGE_SDC=$(FLOW_SDC) STAGE_TAPS=$(METAL_SELECT_DIR)/taps.tcl STAGE_SELECT_ONLY=1 \
+	  STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_REPORTS=$(METAL_SELECT_DIR) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(call run_layout_script,$(PROJECT)/flow/metal_eco.tcl,$(METAL_SELECT_DIR)/metal_eco.log)
+	grep -q "^chose and connected the spares" $(METAL_SELECT_DIR)/metal_eco.txt
+endif

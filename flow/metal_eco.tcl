@@ -18,8 +18,12 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_DB)
-read_spef -corner slow $::env(STAGE_SPEF)
-read_spef -corner fast $::env(STAGE_SPEF)
+# A run on the placed grade only chooses and connects the spares, for a check before routing.
+set select_only [expr {[info exists ::env(STAGE_SELECT_ONLY)] && $::env(STAGE_SELECT_ONLY) eq "1"}]
+if {!$select_only} {
+  read_spef -corner slow $::env(STAGE_SPEF)
+  read_spef -corner fast $::env(STAGE_SPEF)
+}
 source $::env(STAGE_RC)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -305,7 +309,7 @@ proc connect {iterm net} {
   $iterm connect $net
   touch $net
 }
-global_route -start_incremental
+if {!$select_only} { global_route -start_incremental }
 set inputs_connected 0
 dict for {name entry} $gates {
   lassign $entry role pins
@@ -356,6 +360,12 @@ foreach name [dict keys $chosen] {
   foreach iterm [[dict get $chosen $name] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} { error "metal_eco: [[dict get $chosen $name] getName] [[$iterm getMTerm] getName] is open" }
   }
+}
+
+if {$select_only} {
+  note "chose and connected the spares of [file tail $::env(STAGE_DB)]; [dict size $touched] nets would be rerouted"
+  close $log
+  exit
 }
 
 # Reroute the touched nets

@@ -86,8 +86,8 @@ reason = "the registers are word addressed, so the byte offset is ignored, and n
 [frozen]
 start = "$build/fast/eco/teaberry_orx.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "Release 1.3 changes the metal masks alone: its logic is built from the spare cells that release 1.2 carries, so every cell, its place and orientation, the fill and the clock tree stay, and only signal wiring on the routing layers changes. The power layers M8 and M9 and the vias that reach them are not touched."
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "Release 1.3 changes the metal masks alone: its logic is built from the spare cells that release 1.2 carries, so every cell, its place and orientation, the fill and the clock tree stay, and only signal wiring changes. The incremental route uses M1 to M7 (M1 for its vias to M2 only), so the layers above M7 are kept: the power layers M8 and M9, the vias V7 and V8 that reach them, and V9, which the block does not use."
 
 # Targets of the ECO
 # No cell may be added, removed, moved or resized. The plan in the specification rewires 57 nets (23 new ones,
