@@ -2,17 +2,15 @@
 
 # Patched sources of revision 0x03
 # A copy of the frozen RTL, testbench and formal files with release 1.1's patches and then those in metal_eco/
-# applied in order, a design description that names the copy, gives clk the grade's period and adds the
-# patched bench's own runs.
+# applied in order, and a design description that names the copy and gives clk the grade's period. The bench
+# patch checks revision 0x03 inside the runs registers and both_resets, since the sign-off takes at most 12
+# runs; its tests headroom and core_reset_minimum run the same checks alone.
 METAL_DIR := $(BUILD)/metal_eco
 METAL_SOURCE := $(METAL_DIR)/source
 METAL_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(METAL_SOURCE)))
 METAL_PATCHES = $(FECO_PATCHES) $(sort $(wildcard metal_eco/*.patch))
-# Runs of the patched bench, as TEST:SEED
-METAL_BENCH_RUNS =
-metal_run_options = $(foreach run,$(METAL_BENCH_RUNS),--run "+test=$(word 1,$(subst :, ,$(run))) +seed=$(word 2,$(subst :, ,$(run)))")
 METAL_SOURCE_INPUTS = $(METAL_PATCHES) $(DESIGN_JSON) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv tb/pending formal/*) \
-  scripts/eco_design.py GRADE_PERIOD=$(GRADE_PERIOD) METAL_BENCH_RUNS=$(subst $(space),$(comma),$(METAL_BENCH_RUNS))
+  scripts/eco_design.py GRADE_PERIOD=$(GRADE_PERIOD)
 METAL_RTL_FILES := $(addprefix $(METAL_SOURCE_REL)/,$(FROZEN_RTL_FILES))
 .PHONY: metal-eco-source
 metal-eco-source: $(METAL_SOURCE)/design.json
@@ -22,7 +20,7 @@ $(METAL_SOURCE)/design.json $(METAL_RTL_FILES) &: $(METAL_SOURCE).sha256
 	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
 	cp -r rtl tb formal $(METAL_SOURCE)/
 	for patch in $(METAL_PATCHES); do echo "metal-eco-source: applying $$patch"; patch -d $(METAL_SOURCE) -p1 --no-backup-if-mismatch < $$patch; done
-	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(METAL_SOURCE_REL) $(METAL_SOURCE)/design.json --clock clk=$(GRADE_PERIOD) $(metal_run_options)
+	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(METAL_SOURCE_REL) $(METAL_SOURCE)/design.json --clock clk=$(GRADE_PERIOD)
 
 # The same sources at release 1.1's period, for the mutant run that stands in for the grade's
 METAL_SLOW_SOURCE := $(METAL_DIR)/source_889
@@ -30,7 +28,7 @@ METAL_SLOW_SOURCE := $(METAL_DIR)/source_889
 metal-eco-source-889: $(METAL_SLOW_SOURCE)/design.json
 $(METAL_SLOW_SOURCE)/design.json: $(METAL_SOURCE)/design.json
 	mkdir -p $(METAL_SLOW_SOURCE)
-	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(METAL_SOURCE_REL) $@ $(metal_run_options)
+	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(METAL_SOURCE_REL) $@
 
 # Synthesis of revision 0x03 at the grade's period with the frozen synthesis script
 # The netlist is the reference of the sign-off's equivalence check. The layout is not built from it.
@@ -181,3 +179,13 @@ metal-eco-selection: $(PLACE_DIR)/$(TOP).def
 	  $(call run_layout_script,$(PROJECT)/flow/metal_eco.tcl,$(METAL_SELECT_DIR)/metal_eco.log)
 	grep -q "^chose and connected the spares" $(METAL_SELECT_DIR)/metal_eco.txt
 endif
+
+# Stand-in for the sign-off's mutant run on release 1.3
+# The sign-off's simulator fails the bench's core_reset run at 813.8 ps on the RTL as Yosys reads it (tb/pending),
+# so its mutant check runs on the same revision 0x03 RTL and bench at release 1.1's period of 889 ps.
+METAL_MUTANTS_DIR = $(BUILD)/signoff/$(TOP)-fast-eco-889
+METAL_MUTANT_CHECKS = lock,design,bench,coverage,mutants
+.PHONY: metal-mutants
+metal-mutants: $(METAL_SLOW_SOURCE)/design.json
+	signoff run signoff/$(TOP)_fast_eco_889.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only $(METAL_MUTANT_CHECKS) --out $(METAL_MUTANTS_DIR)
+	$(PYTHON) scripts/verdict.py $(METAL_MUTANTS_DIR)/report.json $(METAL_MUTANT_CHECKS)

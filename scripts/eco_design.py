@@ -10,7 +10,6 @@ parser.add_argument("source", help="design description of the frozen sources")
 parser.add_argument("folder", help="folder of the patched copy, from the project's root")
 parser.add_argument("target", help="design description to write")
 parser.add_argument("--clock", action="append", default=[], help="PORT=PS: period and target of a clock")
-parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run to add to the list")
 options = parser.parse_args()
 design = json.load(open(options.source))
 
@@ -24,12 +23,6 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-
-# Add the patched bench's own runs
-for run in options.run:
-    if run in design["bench"]["plusargs"]:
-        sys.exit(f"eco_design: the bench already runs {run}")
-    design["bench"]["plusargs"].append(run)
 
 # Set each clock's period
 for setting in options.clock:

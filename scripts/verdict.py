@@ -1,11 +1,25 @@
 #!/usr/bin/env python3
-"""Verdict of a sign-off run: PASS, or OPEN where every open item is listed as a fault of the sign-off command."""
+"""Verdict of a sign-off run: PASS, or OPEN where every open item is listed as a fault of the sign-off command,
+or, with a list of checks, each of them passed."""
 import json
 import sys
 
 report = json.load(open(sys.argv[1]))
 verdict = report.get("verdict")
 name = report.get("name")
+
+# A run of some checks passes where each of them passed
+if len(sys.argv) > 2:
+    failed = []
+    for check in sys.argv[2].split(","):
+        status = report["checks"].get(check, {}).get("status", "not run")
+        if status != "pass":
+            failed.append(f"{check} ({status})")
+    if failed:
+        print(f"verdict: {name}: {', '.join(failed)}")
+        sys.exit(1)
+    print(f"verdict: {name}: {sys.argv[2].replace(',', ', ')} passed")
+    sys.exit(0)
 if verdict == "PASS":
     print(f"verdict: {name} SIGNOFF PASS")
     sys.exit(0)
