@@ -102,3 +102,66 @@ Speed grade
 The 1.2288 GHz grade of release 1.2 changes no unit, memory access, pipeline stage or register: every class of
 path that would miss at 813.8 ps closes in synthesis and layout (*TEABERRY-ORX specification*, section Speed
 grade). It therefore had no review round of its own, and the cases above cover it as they cover release 1.1.
+
+Revision 0x03
+-------------
+
+The plan of revision 0x03 (the observation headroom interrupt of release 1.3, a metal-only ECO on the routed
+database of release 1.2) was reviewed in the same way, from the requirements, the specification and the
+interface alone. Cases 23 to 30 are its findings.
+
+=====  ================================================  ========  ===============================================  =============================================
+Case   Failing case                                      Severity  Fix                                              Test or run
+=====  ================================================  ========  ===============================================  =============================================
+23     The flag's net runs from the stream band at the   moderate  The ECO takes each gate's spare nearest the      the ECO's sign-off (slew, capacitance and
+       west edge to the register file at the south                 cells that it connects, so the status gate       setup at SS on every new net), and the
+       edge, east of the cap_obs column, about 100 to              stands halfway between the flag and the          stage's wire report (no new or tapped net
+       200 um. At 0.173 fF/um, ASAP7's average signal              register file, and no new wire spans more than   spans more than 56 um)
+       wire, 133 um is 23 fF, where a spare RVT SDFHx1             56 um. The register file stands at y 80 to 102
+       alone has a 334 ps transition at SS, over the               um, not at the south edge. Spare buffers stay
+       library's 320 ps. At 200 um RVT, LVT and SLVT               free for the repair stage.
+       give about 500, 410 and 350 ps, and a metal-only
+       ECO has no repair step to add a buffer.
+24     Section Revision 0x03 gives the ECO no targets.   moderate  The specification (section Metal-only ECO)       the ECO's sign-off (frozen check of cells,
+       Nothing stated fails a run that adds buffers, as            states the targets: no cell added, removed,      places, base layers and clock tree, goals,
+       the post-route repair of revision 0x02 may, or              moved or resized, the layers above M7 kept,      equivalence with the resynthesized RTL of
+       that moves or resizes a cell, although a                    rerouted nets at most twice the plan's 57.       revision 0x03, crossings, hold at FF), and
+       metal-only ECO may change only routing and the              The configuration holds them. The spare flops    the physical report's list of spares used
+       spare cells' connections. The flops' names, the             keep their names, and equivalence pairs them
+       equivalence run and the crossing bound on the               with the RTL's registers. The new registers are
+       two new register flops are not stated either.               on clk alone, so no crossing bound applies.
+25     The formal sets cover bits 0 to 4 only. A copy    moderate  The irq_status set covers bit 5 and the          ``make metal-eco-properties`` and
+       in which a clearing write on edge n + 2 wins                enable, with covers for the meeting, an event    ``metal-eco-properties-fails`` (ten wrong
+       over the flag, or in which the flag ignores                 with the gate closed and a reset with bit 5      copies); bench ``registers`` (one sample
+       obs_valid_q, passes every listed proof.                     set. The flag's comparison and its obs_valid_q   swept cycle by cycle across a clearing write,
+                                                                   gating are outside the unit and are left to      samples with obs_valid low)
+                                                                   the bench.
+26     After an update the taps scale the observation    moderate  The interface (section Registers) states that a  none at the ports: it is guidance for the
+       to the reference level. A handler that halves               gain step scales the corrected stream by the     firmware, and the bench's update runs show
+       the observation gain leaves the corrected                   same step until the next update, and that the    the taps following the levels that they are
+       stream, on which the DPD engine adapts, 6.02 dB             handler starts a capture and an update once the  given
+       low until the next update, and the interface                new gain reaches the ports.
+       does not say so.
+27     For bit 5 the handler acts on the gain and then   minor     The interface gives bit 5 the sequence of bit    bench ``registers`` (peaks in every cycle keep
+       writes 1. Samples at the old gain that are still            4, and says to act once when both bits are       bit 5 and irq set through clearing writes)
+       in the receiver reach the ports after that                  set.
+       write, set the bit again and raise irq, so the
+       gain is lowered twice. A peak that sets bits 4
+       and 5 together also gives two steps.
+28     Half of full scale is 6.02 dB below it, not 6     minor     The threshold is stated as half of full scale    bench ``registers`` (16,383, 16,384, -16,384,
+       dB. The values 16,384 to 16,422 and -16,385 to              (6.02 dB), with the values given.                -16,385 and full scale, on I and on Q)
+       -16,422 set the bit with 6.00 to 6.02 dB of
+       headroom, so a check written from less than 6 dB
+       fails on them.
+29     The interface keeps the scan chains as in         minor     The specification refers to release 1.2's        scan shift through every chain of the ECO's
+       revision 0x02, which has two layouts. Chain 4               chains and states that the spare flops keep      netlist, and ``metal-chain-order`` (chains
+       holds 1,239 flops in release 1.1, and chains 0              their places, lengths and polarity.              equal release 1.2's flop by flop)
+       to 6 hold 1,246 or 1,247 in release 1.2, with
+       the spare flops.
+30     A 7 by 10 grid has 70 points, but the             minor     The specification states that the groups stand   the physical report's list of every group,
+       specification counts 68 spare groups. The 612               on the first 68 points, row by row from the      its place and its cells used and free
+       cells (68 x 9) and the chains (8,727 flops, five            south-west corner, so the northern row holds
+       of 1,247 and two of 1,246) agree with 68, so two            five.
+       points have no group, and the specification does
+       not say which.
+=====  ================================================  ========  ===============================================  =============================================

@@ -3,7 +3,8 @@ TEABERRY-ORX interface
 
 This document gives every port and register of ``teaberry_orx`` and the outcome wherever two requests meet
 on one address or resource. The function behind them is in *TEABERRY-ORX specification*. It describes
-revision 0x02 (release 1.1). What differs from revision 0x01 (release 1.0) is listed at the end.
+revision 0x03 (release 1.3). What differs from revisions 0x01 (release 1.0) and 0x02 (releases 1.1 and 1.2)
+is listed at the end.
 
 Ports
 -----
@@ -12,7 +13,8 @@ Ports
 Port           Dir    Width   Clock    Function
 =============  =====  ======  =======  ==============================================================
 clk            in     1                core clock, 1.125 GHz
-rst_n          in     1       async    core reset, active low, at least 34 clk cycles
+rst_n          in     1       async    core reset, active low, at least 3 pclk cycles (34 clk cycles
+                                        at 1.125 GHz, 37 at 1.2288 GHz)
 obs_valid      in     1       clk      observation sample valid
 obs_i, obs_q   in     16      clk      observation sample, two's complement
 ref_valid      in     1       clk      reference sample valid
@@ -61,7 +63,7 @@ says otherwise. Reserved bits read 0 and ignore writes.
 =======  ===============  ====  ============  =============================================================
 Offset   Name             Acc   Reset         Fields
 =======  ===============  ====  ============  =============================================================
-0x000    ID               RO    see fields    [31:16] 0x7E0B part number, [15:8] 0x02 revision,
+0x000    ID               RO    see fields    [31:16] 0x7E0B part number, [15:8] 0x03 revision,
                                               [7:0] TAP_PAIRS
 0x004    CTRL             RW    0             [0] auto_update, [1] auto_swap, [2] bypass
 0x008    CMD              WO    0             [0] start_capture, [1] start_update, [2] swap, [3] abort;
@@ -69,7 +71,7 @@ Offset   Name             Acc   Reset         Fields
 0x00C    STATUS           RO    0             [0] busy, [3:1] phase, [4] shadow_owner, [5] shadow_ready,
                                               [6] capture_valid, [7] error, [8] active_set
 0x010    IRQ_STATUS       W1C   0             [0] capture_done, [1] update_done, [2] swap_done, [3] error,
-                                              [4] saturation
+                                              [4] saturation, [5] headroom
 0x014    IRQ_ENABLE       RW    0             same bits as IRQ_STATUS
 0x018    CAPTURE_DELAY    RW    0             [10:0] signed delay D, -1024 to 1023
 0x01C    LAMBDA           RW    256           [23:0] regularization lambda, unsigned
@@ -114,6 +116,24 @@ set ``IRQ_ENABLE[4]`` again. While samples keep clipping, a clearing write leave
 that only clears it is entered again at once. A clip between a read of ``IRQ_STATUS`` and the clearing write
 is covered by that write.
 
+``IRQ_STATUS.headroom`` warns that the observation receiver's peaks have reached half of full scale, so that
+less than 6.02 dB of headroom is left and the firmware can lower the observation gain before the ADC clips.
+It is set by every observation sample taken at the ports (``obs_valid`` high, core out of reset) in which I or
+Q has bits 15 and 14 unequal, that is a value of 16,384 or more, or below -16,384. The values 16,383 and -16,384 do not set it, and 16,384 and -16,385
+do. A cycle with ``obs_valid`` low sets nothing, whatever the sample's value. The bit is set on the second clk
+edge after the edge that takes the sample, so it reads set in the third clk cycle after the sample. It
+depends on the observation stream alone: the taps, ``CTRL.bypass`` and the corrected stream do not change it.
+It is 0 after a core reset. A sample that arrives while the core is in reset is dropped and sets nothing, and
+a sample taken in the last two clk cycles before the core reset acts is lost with the reset.
+
+To handle the interrupt, clear ``IRQ_ENABLE[5]``, lower the gain once, wait until the samples of the old gain
+have arrived (the receiver's own latency and three clk cycles), write 1 to ``IRQ_STATUS[5]``, and set
+``IRQ_ENABLE[5]`` again. A peak that sets bits 4 and 5 together calls for one gain step, not two. While peaks
+keep arriving, a clearing write leaves the bit set. Note that the taps of the last update scale the observation
+stream to the reference level, so a gain step scales the corrected stream by the same step until the next
+update. Start a capture and an update once the new gain reaches the ports (with ``CTRL.auto_update`` and
+``CTRL.auto_swap`` set, a capture alone).
+
 ``UPDATE_CYCLES`` counts the clk cycles of the last update, from the first cycle of its forward phase to
 the last cycle of its load phase, both included. ``SINGULAR_BINS`` counts the bins that took the singular
 fallback, and bit 16 is set if the target solve did. Both are updated when the solve phase ends, so an update
@@ -140,8 +160,8 @@ Interrupt
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The level is formed in the core and
 synchronized into pclk, so ``irq`` follows a change within three pclk cycles. A W1C write that clears the
 last enabled bit removes ``irq`` within three pclk cycles of the write's completion. A change of the level
-that lasts less than three pclk cycles may or may not reach ``irq``. This happens with bit 4 when a clearing
-write falls between two clipped samples.
+that lasts less than three pclk cycles may or may not reach ``irq``. This happens with bits 4 and 5 when a
+clearing write falls between two samples that set the bit.
 
 Commands
 --------
@@ -193,6 +213,9 @@ swap command and a shadow write in one cycle        they can't meet: APB accesse
 write to IRQ_STATUS and a new event in one cycle    the event's bit is set, the other written bits are cleared
 write to IRQ_STATUS clearing bit 4 and a saturated  bit 4 stays set, the other written bits are cleared
 sample in one cycle
+write to IRQ_STATUS clearing bit 5 and a sample     bit 5 stays set, the other written bits are cleared
+that sets it on the same clk edge
+a sample that sets bit 5 and a saturated sample     both bits are set, each by its own rule
 write to SATURATION and a saturated sample          the count restarts at 0, that sample is not counted;
 in one cycle                                        ``IRQ_STATUS.saturation`` is set
 saturated sample with SATURATION at 65,535          the count stays at 65,535, ``IRQ_STATUS.saturation`` is set
@@ -234,3 +257,20 @@ Item                   Revision 0x01               Revision 0x02
 ``SATURATION``, the ports, their timing and every other register are as in revision 0x01. Scan chain 4 takes
 the two new flops and is two flops longer. Its scan path still inverts, since every scan flop inverts and the
 chain gained an even number (see the integration notes).
+
+Revision 0x03 is release 1.3, a metal-only ECO on the layout of release 1.2, the 1.2288 GHz grade. It adds the
+observation headroom interrupt, because bit 4 reports clipping of the corrected stream and never warns of a
+full-scale observation while the taps are the identity. It differs from revision 0x02 in these points alone:
+
+=====================  ==========================  ====================================================
+Item                   Revision 0x02               Revision 0x03
+=====================  ==========================  ====================================================
+``ID[15:8]``           0x02                        0x03
+``IRQ_STATUS[5]``      reserved, reads 0           headroom, W1C, set by every observation sample at
+                                                   16,384 or more, or below -16,384, on I or Q
+``IRQ_ENABLE[5]``      reserved, reads 0           enable of the headroom interrupt
+``irq``                bits 4 to 0                 bits 5 to 0 of ``IRQ_STATUS & IRQ_ENABLE``
+=====================  ==========================  ====================================================
+
+The stream path and its latency of eight cycles, the update, every other register, the ports and their timing
+and the scan chains (their lengths and order) are as in revision 0x02.

@@ -613,11 +613,126 @@ shorter route to a macro or a different tree would serve. It changes the netlist
 the placement, the tree and the repair, which are all rebuilt, and it adds spare cells for later metal-only
 ECOs.
 
-The spare cells are 68 groups, one for each point of a 7 by 10 grid over the core, each of a tie-low cell,
+The spare cells are 68 groups on the first 68 points of a 7 by 10 grid over the core, row by row from the
+south-west corner, so the northern row holds five. Each group has a tie-low cell,
 ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``BUFx4f``, ``XOR2x1`` and an ``SDFHx1`` (612
 cells, about 1% of the standard-cell area). They are placed after the first global placement in the nearest
 free row, fixed there, and their inputs are tied low. Each spare flop is clocked from ``clk`` and stitched into
 a chain like any other flop, so chains 0 to 6 hold 1,246 or 1,247 flops.
+
+Revision 0x03
+-------------
+
+Release 1.3 is revision 0x03, a metal-only ECO on the routed database of release 1.2. Design review case 16
+found that bit 4 of revision 0x02 reports clipping of the corrected stream, not of the observation receiver:
+with the identity taps a full-scale observation never sets it. The DPD firmware needs a warning when the
+observation receiver's peaks leave less than 6 dB of headroom, so that it can lower the observation gain
+before the ADC clips. Revision 0x03 adds that warning at half of full scale (6.02 dB):
+
+* ``IRQ_STATUS[5]`` (headroom, W1C) is set by every observation sample taken at the ports (``obs_valid``
+  high, core out of reset) whose I or Q has bits 15 and 14 unequal, that is a value of 16,384 or more, or
+  below -16,384. A sample that sets it on the clk edge of a clearing write leaves it set, as for bit 4.
+* ``IRQ_ENABLE[5]`` enables it onto ``irq``. Both reset to 0 with the core reset.
+* ``ID[15:8]`` reads 0x03, with its other fields unchanged.
+
+Nothing else changes: the stream path and its latency of 8 cycles, the update, the other registers, the
+ports, their timing and the scan shift behave as in release 1.2. The three spare flops keep their places in
+release 1.2's chains, so the chains' lengths (1,246 or 1,247 flops on chains 0 to 6, 84 on chain 7), order
+and polarity are unchanged.
+
+A flag register beside the stream input registers, ``obs_headroom``, takes the comparison of the registered
+sample: ``obs_valid_q & ((obs_i_q[15] ^ obs_i_q[14]) | (obs_q_q[15] ^ obs_q_q[14]))``. The input registers
+stand at the west edge and the register file at the south edge, so the flag gives the long wire between them a
+whole cycle. ``obs_valid_q`` is cleared by the core reset, which keeps samples that arrive in reset out, so the
+flag needs no reset of its own. In the register file, ``headroom_status`` takes
+``(headroom_status & ~cleared) | obs_headroom`` and ``headroom_enable`` takes bit 5 of a write to
+``IRQ_ENABLE``. Both are clocked by ``clk`` itself and reset by the core reset, since the register file's clock
+gate is closed in a cycle with only an observation peak, and spare flops sit on the free-running clock.
+``core_irq`` adds ``headroom_status & headroom_enable`` to its OR, and the read multiplexer returns the two bits
+at bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+A sample taken at clk edge n sets the flag at edge n + 1 and ``IRQ_STATUS[5]`` at edge n + 2, so the bit
+reads set from the third clk cycle after the sample. A clearing write whose access falls on edge n + 2 leaves
+the bit set. A core reset that acts at edge r clears both bits, and samples taken at edges r - 2 and r - 1 are
+lost with it. ``core_irq`` follows at edge n + 3 and ``irq`` within three pclk cycles after that, which the
+crossing hides. Bit 4 and bit 5 are independent, and one write can clear both.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 has been handed off, so revision 0x03 is built into its routed database in the metal masks alone.
+Every cell, its place and orientation, the fill, the clock tree and the scan chains stay as they are. The
+logic is made from the spare groups that the grade carries (section Floorplan of the grade), and only signal
+wiring on M1 to M7 changes. The ECO's sign-off configuration holds these targets: no cell added, removed,
+moved or resized, the ports, pins, pin order, outline, base layers and clock tree of release 1.2 kept, the
+layers M8, M9, V7 and V8 unchanged, and at most twice the planned number of rerouted nets. The equivalence
+check compares the final netlist with the resynthesized RTL of revision 0x03, whose three new registers the
+spare flops implement under their spare names.
+
+Each spare flop is an ``SDFHx1`` with only a QN output, clocked from ``clk`` and stitched into a chain, so it
+stores its D input and gives the inverse. The circuit keeps the stored values equal to the RTL's registers and
+uses the QN outputs of the registers that it reads. Where release 1.2's netlist has a decode that the circuit
+needs, the ECO taps it, and the rest is built from spares. The taps are found by query at build time:
+
+* Registers by name, at their QN pins: ``obs_valid_q``, ``obs_i_q[15]``, ``obs_i_q[14]``, ``obs_q_q[15]``,
+  ``obs_q_q[14]``, ``access_valid`` and ``access_wdata[5]``. The D nets of ``core_irq``,
+  ``response_rdata[5]`` and ``response_rdata[8]`` are taken from those registers' D pins.
+* Decodes by function. The routed netlist is simulated with random values at every register output, macro
+  output and input port (with the access address biased toward the register window), and every net's
+  values are compared with each function and its inverse. The netlist has the core reset (48 nets, both
+  polarities), ``access_valid & access_write``, the address of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` (both
+  polarities), the address of ``ID`` (inverted) and the write of ``IRQ_STATUS`` (inverted). It has no
+  ``IRQ_ENABLE`` write and no read strobe, so those two are built from spares. Of the nets that carry a
+  tap, the one nearest the gate that reads it is used.
+
+The circuit has 23 gates and the three flops. Names below are those of the ECO's nets; ``_n`` marks a
+signal that is low when true.
+
+=================  =========  ===========================================================  ===========
+Signal             Spare      Function                                                     Feeds
+=================  =========  ===========================================================  ===========
+headroom_i         XOR2       ``obs_i_q[15]`` ^ ``obs_i_q[14]`` (from the two QN pins)     headroom_none
+headroom_q         XOR2       ``obs_q_q[15]`` ^ ``obs_q_q[14]``                            headroom_none
+headroom_none      NOR2       no component out of range                                    headroom_next
+headroom_next      NOR2       ``obs_valid_q`` and a component out of range                 flag flop D
+status             INV        ``headroom_status``                                          read, keep
+status_keep_n      OAI21      not (``headroom_status`` and no clearing of bit 5)            status_next
+status_next        AOI21      not reset and (flag or kept)                                 status flop D
+enable_write_n     NAND2      ``access_valid & access_write`` and address ``IRQ_ENABLE``   enable_write
+enable_write       INV        write of ``IRQ_ENABLE``                                      enable logic
+enable             INV        ``headroom_enable``                                          enable_hold_n
+enable_hold_n      OAI21      reset, or no write and the enable clear                      enable_next
+enable_next        AOI21      not reset and (write ? ``access_wdata[5]`` : enable)         enable flop D
+irq_headroom       NOR2       status and enable                                            irq_next_n
+irq_next_n         AOI21      not (old ``core_irq`` D, or headroom and not reset)          irq_next
+irq_next           INV        new ``core_irq`` D                                           ``core_irq``
+read_access        NOR2       ``access_valid`` and not ``access_write``                    read_access_n
+read_access_n      INV        no read in this cycle                                        both reads
+enable_read        NOR2       address ``IRQ_ENABLE`` and enable                            headroom_read_n
+headroom_read_n    AOI21      not (address ``IRQ_STATUS`` and status, or enable_read)      rdata5_next
+rdata5_old_n       INV        inverse of the old ``response_rdata[5]`` D                   rdata5_next
+rdata5_next        OAI21      old D, or a read of bit 5 that is set                        ``response_rdata[5]``
+rdata8_old_n       INV        inverse of the old ``response_rdata[8]`` D                   rdata8_next
+rdata8_next        OAI21      old D, or a read of ``ID`` (revision bit 8)                  ``response_rdata[8]``
+=================  =========  ===========================================================  ===========
+
+Each gate takes the nearest unused spare of its function to the cells that it connects, flops first: the
+flag flop beside the observation input registers and the two others beside the register file's bit 4
+registers. The build chose 12 of the 68 groups, in three bands of the grid: groups 35, 36, 37 and 42 at y
+124 and 146 um next to the input registers, 30, 31, 32 and 38 at y 102 and 124 um, and 17, 23, 24 and 25 at y
+58 and 80 um beside the register file's read path. The flag runs 56 um from its flop at the west edge to the
+status gate, which stands halfway to the register file, and no new or tapped wire spans more than 56 um, so no
+spare buffer is needed for slew. The ECO rewires 57 nets: the 23 new ones, the three old D nets, the
+QN nets of the three flops, the 12 tie nets whose cells it takes and the 16 register outputs and tapped decodes
+that gain a reader. The sign-off configuration allows twice that, 114.
+
+The chosen spares' inputs leave their tie nets, the ECO connects them, destroys the wiring of every net
+whose pins changed and routes those nets again incrementally. A metal-only repair stage follows: it times
+both modes at SS and FF on the extracted layout, and a hold miss would take the nearest unused spare buffer in
+front of the failing pin, while a setup miss stops the build, since no spare can make a path faster without a
+new cell. The chains are traced on the final netlist and must equal release 1.2's flop by flop. A
+layer-by-layer comparison of the two GDS files gives the masks that change, and fails on any front-end layer
+and on any layer that the configuration keeps.
 
 Formal properties
 -----------------
