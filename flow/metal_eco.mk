@@ -189,3 +189,18 @@ METAL_MUTANT_CHECKS = lock,design,bench,coverage,mutants
 metal-mutants: $(METAL_SLOW_SOURCE)/design.json
 	signoff run signoff/$(TOP)_fast_eco_889.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --only $(METAL_MUTANT_CHECKS) --out $(METAL_MUTANTS_DIR)
 	$(PYTHON) scripts/verdict.py $(METAL_MUTANTS_DIR)/report.json $(METAL_MUTANT_CHECKS)
+
+# Abstract of release 1.3 against release 1.2's
+# The ECO keeps every pin, so the abstracts that the hand-off writes must have the same size and pins.
+.PHONY: metal-lef-pins metal-lef-pins-fails
+metal-lef-pins:
+	$(PYTHON) scripts/lef_pins.py $(BUILD)/handoff_fast/$(TOP).lef $(BUILD)/handoff_metal/$(TOP).lef
+
+# The comparison must fail on a copy of release 1.3's abstract with one pin moved by one track
+metal-lef-pins-fails:
+	mkdir -p $(METAL_DIR)/lef_bad
+	grep -q 'RECT  0 119.808 0.084 119.832 ;' $(BUILD)/handoff_metal/$(TOP).lef
+	sed 's/RECT  0 119.808 0.084 119.832 ;/RECT  0 119.862 0.084 119.886 ;/' $(BUILD)/handoff_metal/$(TOP).lef > $(METAL_DIR)/lef_bad/$(TOP).lef
+	if $(PYTHON) scripts/lef_pins.py $(BUILD)/handoff_fast/$(TOP).lef $(METAL_DIR)/lef_bad/$(TOP).lef; then \
+	  echo "metal-lef-pins-fails: a moved pin passed"; exit 1; fi
+	echo "metal-lef-pins-fails: the comparison failed on a moved pin, as it must"
