@@ -772,6 +772,16 @@ SATURATION write                           ``orx_regs_core``  IRQ_STATUS unchang
                                                               its cycle
 =========================================  =================  ============================================
 
+Revision 0x03 extends the irq_status set again, in the copy that ``metal_eco/`` patches, to bit 5 and to
+``IRQ_ENABLE``: every cycle's value of both registers, bit 5 after a flagged sample, the meeting of a clearing
+write and a flagged sample, and both registers after a core reset, with covers for the meeting, for a flagged
+sample with the register file's clock gate closed and for a reset with bit 5 set. ``make metal-eco-properties``
+proves every set there, and ``make metal-eco-properties-fails`` shows the set failing on ten wrong copies: the
+four of revision 0x02, a clearing write that wins over a flagged sample, bit 5 not cleared by its write, bit 5
+on the register file's gated clock, the enable taken from bit 4, and each of the two registers held through
+reset. The flag's comparison in ``teaberry_orx`` and the read multiplexer's bit 5 are outside the unit and are
+left to the bench.
+
 The write in the two register cases is the core half's access stage, so the APB half and the crossing are
 not part of these proofs. The UPDATE_CYCLES cover and its failing copy start in the inverse phase of an
 update with 65,530 cycles counted, with the transform's done input held low, because a bounded run can't
