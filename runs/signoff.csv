@@ -50,3 +50,20 @@ teaberry_orx-fast,setup_slack_ns,0.019413
 teaberry_orx-fast,synth_cells,52051
 teaberry_orx-fast,timed_endpoints,37481
 teaberry_orx-fast,wire_length_um,379842
+teaberry_orx-fast-eco,bench_stream_latency_cycles,8
+teaberry_orx-fast-eco,bench_stream_rate_pct,100
+teaberry_orx-fast-eco,bench_update_cycles,25769
+teaberry_orx-fast-eco,bench_update_register_cycles,25755
+teaberry_orx-fast-eco,cell_area_um2,8586.45
+teaberry_orx-fast-eco,core_area_um2,32774.4
+teaberry_orx-fast-eco,die_area_um2,34419.9
+teaberry_orx-fast-eco,excepted_endpoints,3280
+teaberry_orx-fast-eco,exceptions,17
+teaberry_orx-fast-eco,hold_slack_ns,0.003004
+teaberry_orx-fast-eco,max_delays_ns,4.8138
+teaberry_orx-fast-eco,period_ns,0.8138
+teaberry_orx-fast-eco,power_mw,110.273
+teaberry_orx-fast-eco,setup_slack_ns,0.017977
+teaberry_orx-fast-eco,synth_cells,51822
+teaberry_orx-fast-eco,timed_endpoints,37487
+teaberry_orx-fast-eco,wire_length_um,380763
