@@ -9,6 +9,35 @@ in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
 1.1*), and from the layout and reports of that build. A figure from any other run names it.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is revision 0x03, a metal-only ECO on release 1.2. It adds the observation headroom interrupt,
+which warns when the observation receiver's peaks reach half of full scale so that the firmware can lower the
+observation gain before the ADC clips. It is not signed off (see the README and *Metal-only ECO of release 1.3*
+in ``runs/``): the same two items as in release 1.2 stay open on the fault of the sign-off's simulator. Its
+figures come from the clean-clone build of commit ``66ad0b2``, whose views ``make GRADE=fast LAYOUT=metal
+handoff`` built and checked into the build folder's ``handoff_metal/``.
+
+What you must change:
+
+* The register map. ``IRQ_STATUS[5]`` (headroom, W1C) and ``IRQ_ENABLE[5]`` are new, ``irq`` follows bit 5 as
+  it follows the others, and ``ID[15:8]`` reads 0x03. Firmware that writes all ones to ``IRQ_ENABLE`` now
+  enables bit 5 too. *TEABERRY-ORX interface* (sections Registers and Revisions) gives the threshold, the
+  outcomes where the bit meets a clearing write or a reset, and how to handle the interrupt.
+* The masks. M2 to M7 and V1 to V6 are new, 12 masks in all. Every front-end layer, M1, V7, M8, V8, M9 and
+  V9 are release 1.2's, as the layer-by-layer comparison of the two GDS files shows.
+* The GDS, netlist, SPEF and timing views, which carry the new wiring and the spare cells now in use. Use
+  release 1.3's views in place of release 1.2's.
+
+What stays: the outline, every pin's shape, layer and position and their order, the supply pins, the power
+grid, the placement of every cell, the clock tree and its latency (mean arrival 204.2 ps at SS and
+128.1 ps at FF at the clk registers), the port timing and budgets, the minimum reset lengths, the scan
+chains with their lengths, order and polarity, and the stream's function and latency. The abstract of release
+1.3 has the same size and pins as release 1.2's, compared pin by pin. The block's setup slack at SS is
++18.0 ps (release 1.2 +19.4 ps), now on the read of ``ID``, inside the block, and hold is +3.0 ps at FF. 518
+spare cells stay free for a later ECO, in every group; ``spare_cells.txt`` of the physical report lists them.
+
 Changes in release 1.2
 ----------------------
 

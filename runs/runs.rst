@@ -25,6 +25,9 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``speed_grade.rst``           final layout    +19.0     0.0       +3.0       1         0      8,587
 ``speed_grade.rst``           sign-off        +19.4     0.0       +3.0       1         0      8,587
 ``speed_grade.rst``           clean clone     +19.4     0.0       +3.0       1         0      8,587
+``metal_eco.rst``             ECO             +7.8      0.0       +3.0       n/a       0      8,587
+``metal_eco.rst``             sign-off        +18.0     0.0       +3.0       n/a       0      8,587
+``release_1_3.rst``           clean clone     +18.0    0.0       +3.0      n/a       0      8,587
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -42,3 +45,8 @@ The speed grade's rows are at its own period, 813.8 ps. The first three are the 
 ``ffb87b5``; the clean-clone row is the ``make signoff`` of commit ``adbd979``, which rebuilt the same layout
 from an empty build folder. Its sign-off verdict is SIGNOFF OPEN on two 'tool:' rows, gatesim and mutants,
 and ``signoff run --release`` fails on them (``speed_grade.rst``).
+Release 1.3's rows are at 813.8 ps. The ECO row is the stage's own timing of the layout with the sign-off
+constraints (``build/metal_eco/reports``). The incremental global route reports no overflow figure. The stage
+reads the worst path, the read of ``ID``, about 10 ps more pessimistically than sign-off (``metal_eco.rst``).
+The first two rows are the working build of commit ``66ad0b2``, the clean-clone row the ``make signoff`` of
+commit ``66ad0b2``.
