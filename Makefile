@@ -36,12 +36,24 @@ STAGE_ROOT = $(STAGE_ROOT_$(GRADE))
 STAGE_DESIGN_JSON_release = $(DESIGN_JSON)
 STAGE_DESIGN_JSON_fast = $(GRADE_SOURCE)/design.json
 STAGE_DESIGN_JSON = $(STAGE_DESIGN_JSON_$(GRADE))
+# GRADE=compact builds release 1.4, the compact derivative of revision 0x03 at 889 ps, in a folder of its own,
+# from the sources in COMPACT_SOURCE (flow/compact.mk) and with the settings of flow/grade_compact.mk.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_SOURCE := $(COMPACT_DIR)/source
+COMPACT_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(COMPACT_SOURCE)))
+STAGE_ROOT_compact = $(COMPACT_DIR)
+STAGE_DESIGN_JSON_compact = $(COMPACT_SOURCE)/design.json
 ifeq ($(GRADE),fast)
 RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
 export CORE_PERIOD = $(GRADE_PERIOD)
 export FLOW_GRADE = fast
+else ifeq ($(GRADE),compact)
+RTL_FILES := $(addprefix $(COMPACT_SOURCE_REL)/,$(call design_field,files))
+export FLOW_GRADE = compact
+# No clock-class cell on a data or scan path: the derivative bars the clock inverters from synthesis and repair.
+FLOW_DONT_USE_CELLS += CKINVDC*
 else ifneq ($(GRADE),release)
-$(error GRADE is release or fast, not $(GRADE))
+$(error GRADE is release, fast or compact, not $(GRADE))
 endif
 
 include tools/flow.mk
@@ -61,16 +73,18 @@ ECO_DIR = $(STAGE_ROOT)/eco
 # release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
 # 1.1, fast that of the speed grade and metal that of the metal-only ECO of release 1.3, which GRADE=fast builds.
 # Each has its own folders of reports, simulations and views.
-LAYOUT ?= $(if $(filter fast,$(GRADE)),fast,release)
+LAYOUT ?= $(if $(filter fast compact,$(GRADE)),$(GRADE),release)
 LAYOUT_DIR_release = $(ECO_DIR)
 LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
 LAYOUT_DIR_fast = $(ECO_DIR)
 LAYOUT_DIR_metal = $(METAL_LAYOUT_DIR)
+LAYOUT_DIR_compact = $(ECO_DIR)
 LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
 layout_suffix_release =
 layout_suffix_eco = _eco
 layout_suffix_fast = _fast
 layout_suffix_metal = _metal
+layout_suffix_compact = _compact
 LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
 GRID_DIR = $(STAGE_ROOT)/grid
@@ -83,12 +97,14 @@ EARLY_DIR = $(STAGE_ROOT)/signoff_early
 # Sign-off configuration of each grade
 SIGNOFF_CONFIG_release = signoff/$(TOP).toml
 SIGNOFF_CONFIG_fast = signoff/$(TOP)_fast.toml
+SIGNOFF_CONFIG_compact = signoff/$(TOP)_compact.toml
 
 # Inputs of each stage
 # A stage is redone when the content of its inputs changes; its stamp holds their hashes.
 STAMP = scripts/stamp.sh
 FLOW_SETTINGS_release = flow/config.mk
 FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt flow/spare_cells.tcl CORE_PERIOD=$(GRADE_PERIOD)
+FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS)
 FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
 SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOW_SETTINGS) flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
@@ -220,6 +236,9 @@ $(GRADE_RTL_FILES): $(GRADE_SOURCE)/design.json
 # Release 1.3
 include flow/metal_eco.mk
 
+# Release 1.4
+include flow/compact.mk
+
 # Synthesis of the patched RTL with the frozen synthesis script
 FECO_SYNTH_DIR = $(FECO_DIR)/synth
 FECO_SYNTH_INPUTS = $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
@@ -290,9 +309,11 @@ clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
 
 # Hold-buffer area, SLVT share, utilization and pin sides
+# The derivative's report also gives the starting utilization, from the synthesized netlist's database.
+physical_start_compact = STAGE_START_DB=$(FLOORPLAN_DIR)/results/1_synth.odb
 physical-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
-	$(call physical_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb)
+	$(physical_start_$(LAYOUT)) $(call physical_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb)
 
 # The report must fail on a layout turned to SLVT with an output pin on the wrong edge
 physical-report-fails: $(LAYOUT_DIR)/$(TOP).gds
@@ -319,12 +340,15 @@ SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)
 FECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-eco
 GRADE_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast
 METAL_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast-eco
+COMPACT_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-compact
 OWN_CHECKS = clock-report physical-report scan-shift four-state
 # Checks that stand in for sign-off items listed with 'tool:' in tb/pending
 GRADE_STAND_INS = netlist-bench grade-source-check
 # Checks of release 1.3 beyond the own checks: the mask list, and the stand-ins of its 'tool:' rows
 METAL_CHECKS = mask-list metal-chain-order
 METAL_STAND_INS = netlist-bench metal-mutants
+# Checks of release 1.4 beyond the own checks: its floorplan check on the final layout
+COMPACT_CHECKS = check-floorplan-final
 RECORD ?= 0
 signoff_record_1 = --record
 signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
@@ -359,6 +383,15 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	$(PYTHON) scripts/verdict.py $(METAL_SIGNOFF_DIR)/report.json || failed="$$failed signoff-metal"; \
 	for check in $(OWN_CHECKS) $(METAL_CHECKS) $(METAL_STAND_INS); do \
 	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=fast LAYOUT=metal || failed="$$failed $$check-metal"; done; \
+	echo "signoff: release 1.4, the compact derivative"; \
+	$(MAKE) --no-print-directory GRADE=compact eco compact-source-check || failed="$$failed build-compact"; \
+	mkdir -p $(BUILD)/reports_compact; \
+	$(MAKE) --no-print-directory GRADE=compact compact-power-check || failed="$$failed power-sources-compact"; \
+	signoff run signoff/$(TOP)_compact.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(COMPACT_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_compact/signoff.log || true; \
+	tail -1 $(BUILD)/reports_compact/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-compact"; \
+	for check in $(OWN_CHECKS) $(COMPACT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=compact || failed="$$failed $$check-compact"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every verdict and every own check passed (see above for releases 1.2 and 1.3)"
 
@@ -428,7 +461,7 @@ check-floorplan: $(PLACE_DIR)/$(TOP).def
 check-floorplan-fails: $(PLACE_DIR)/$(TOP).def
 	mkdir -p $(CHECK_DIR)/bad
 	$(PYTHON) tests/floorplan/make_bad.py $(PLACE_DIR)/$(TOP).def flow/config.mk $(CHECK_DIR)/bad
-	if $(call floorplan_check,$(CHECK_DIR)/bad,$(CHECK_DIR)/bad/$(TOP).def,$(CHECK_DIR)/bad/config.mk); then \
+	if $(call floorplan_check,$(CHECK_DIR)/bad,$(CHECK_DIR)/bad/$(TOP).def,$(CHECK_DIR)/bad/config.mk $(filter-out flow/config.mk,$(filter %.mk,$(FLOW_SETTINGS)))); then \
 	  echo "check-floorplan-fails: the check passed a bad design"; exit 1; \
 	else echo "check-floorplan-fails: the check failed on the bad design, as it must"; fi
 
@@ -548,6 +581,7 @@ handoff-fails: handoff-check
 # The speed grade's picture has a file of its own.
 layout_picture_file_fast = doc/layout_fast.png
 layout_picture_file_metal = doc/layout_metal.png
+layout_picture_file_compact = doc/layout_compact.png
 LAYOUT_PICTURE = $(or $(layout_picture_file_$(LAYOUT)),doc/layout.png)
 layout-picture: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(BUILD)/layout_picture$(LAYOUT_SUFFIX)
@@ -574,6 +608,7 @@ four_state_rtl_release = $(RTL_FILES)
 four_state_rtl_eco = $(FECO_RTL_FILES)
 four_state_rtl_fast = $(GRADE_RTL_FILES)
 four_state_rtl_metal = $(METAL_RTL_FILES)
+four_state_rtl_compact = $(COMPACT_RTL_FILES)
 FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails

@@ -1,10 +1,11 @@
 TEABERRY-ORX design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and who had only the
-requirements and the plan. They worked concrete cases through it and reported faults that they could show.
-A second reading of the plan added cases 13 to 15. Each finding was fixed in the plan or the specification,
-and each has the test or run below. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements
+and the plan. They worked concrete cases through it and reported faults that they could show. A second reading
+of the plan added cases 13 to 15. Cases 31 onward come from a reading of the specification's section on the
+compact derivative before its first placement. Each finding was fixed in the plan or the specification, and
+each has the test or run below. Bench runs are named by their ``+test`` argument.
 
 =====  ================================================  ========  ===============================================  =============================================
 Case   Failing case                                      Severity  Fix                                              Test or run
@@ -164,4 +165,77 @@ Case   Failing case                                      Severity  Fix          
        of 1,247 and two of 1,246) agree with 68, so two            five.
        points have no group, and the specification does
        not say which.
+31     Section Outline sizes the core from 6,861 um2 of  moderate  Take the cell area from the resynthesized        synthesis area report of revision 0x03 at 889
+       cells, release 1.0's frozen figure, but the                 netlist's area report, with the units summing    ps (units against the total), the floorplan
+       section's own units sum to 7,005 um2, and the               to it. Fix the core at 135.0 by 202.5 um by the  check of the compact layout (die area,
+       band's 52% implies about 77 more of top-level               28,900 um2 limit, state the starting             starting utilization)
+       cells. At 64% and 1.5:1 that needs a die of                 utilization that results (64.8% at 7,082 um2),
+       29,036 to 29,160 um2, over the 28,900 limit. The            and derive the later utilizations from it.
+       135.0 by 202.5 um core starts at 64.5 to 64.8%,
+       not 63.98%.
+32     The free areas include the macros' 1.08 um        moderate  Give each region's free area net of halos and    the floorplan check of the compact layout
+       halos. Net of them the north tier has 3,394 um2,            pin-face keep-outs, with each capture channel    (density by region), global route overflow,
+       not 3,956, and stands at 56%, not 48%. The FFT              as a region of its own. Set the limits at no     the placed density map
+       channel is at 55%, not under 50%. Each capture              global-route overflow and at most 70% placed
+       channel keeps 8.4 of its 10.6 um and holds about            density in every channel. If a capture channel
+       417 um2 of cells at 57%, or 65% once room for               misses them, give each capture channel 1 um of
+       five HB1xp67 an input (0.5 um a face) is kept.              the FFT channel's width, which puts the three
+       The placement is judged for overflow with no                north channels at 58 to 62% with their
+       limit stated.                                               keep-outs.
+33     Release 1.2's 7 by 10 spare grid puts 32 of its   moderate  A group whose grid point falls in a macro takes  the floorplan check of the compact layout
+       68 points on the compact core inside a macro or             the nearest free sites outside it, its halo and  (spare groups against macros, halos and
+       its halo: 22 of the 26 in the north tier (all               the pin-face keep-outs. The physical report      keep-outs), the physical report's list of
+       but the FFT channel's column at x 69.7) and 10              lists each group's place, and the floorplan      groups
+       in the south tier. Moved to the nearest free                check fails on a spare inside a halo or
+       row, 28 of them land beside a macro's pin face              keep-out.
+       in its hold-buffer keep-out, and the observation
+       capture channel takes 8 groups.
+34     The accumulator leaves the band for the south     moderate  Place RAM B (spec_ref1, spec_obs1) in the south  placed timing at SS of the compact layout
+       tier, and the section does not say which macro              place of each stack, 44 um nearer the            (cross-spectrum multiply stage 1, spectra
+       of each spectra stack is RAM B. Listed like                 accumulator, and state the north-south order of  wrapper inputs), sign-off setup at SS
+       cap_ref1, which the clock section calls the                 every stack. Add the spectra reads into the
+       farthest sink, spec_ref1 and spec_obs1 are the              accumulator and the accumulator's spectra
+       north ones (y 162.7 to 204.7). Their read                   addresses to the placed timing at SS, with
+       registers then stand 81 um from the accumulator             slack of 0 or more required before the tree is
+       channel at the nearest and 160 to 185 um from               built.
+       its centre. Stage 1 of the cross-spectrum
+       multiply met with 20.7 ps in release 1.1, and
+       100 um of the kit's average signal wire (32.3
+       ohm and 0.173 fF a um) adds an RC delay of 28
+       ps.
+35     The section keeps release 1.3's scan, and the     moderate  The specification states release 1.4's own       the scan shift through every chain of the
+       interface keeps revision 0x02's chain lengths               chains: lengths from its stitch (six of 1,247,   compact netlist with the stitch's lengths,
+       and order, but neither can hold. Resynthesized              one of 1,248 and 84 on chain 7), order by        sign-off shift mode
+       revision 0x03 has 8,746 registers, 8,662 on clk,            location, polarity as before. The interface
+       and with 68 spare flops chains 0 to 6 hold                  names release 1.4 and says that its chains
+       8,730: six of 1,247 and one of 1,248, against               differ from release 1.3's, so release 1.3's
+       1,246 or 1,247. The stitch by location on the               patterns do not apply.
+       new placement also gives a new order.
+36     Sections Data flow and Floorplan of the           minor     Name spec_obs1 and spec_ref1 as the source of    placed timing at SS (load-phase paths into
+       derivative load the shadow taps from weight and             the tap loads in both places, and count the      the shadow set), bench ``workload`` (taps
+       count a tap-load route from weight among the                route from the FFT channel to the FIR's shadow   against the model)
+       band's routes. Sections Taps, Update sequence               set among the band's routes.
+       and Memories take the taps from spectra RAM B
+       (h1 in spec_obs1, h2 in spec_ref1), so that
+       route runs from the north tier's FFT channel
+       into the band.
+37     The 33 ref_* pins are given the reference         minor     Keep ref_* over the reference capture channel,   the floorplan check of the compact layout
+       capture channel's x 109.9 to 120.4 (10.5 um). At            about 0.32 um apart (more than six M5 tracks),   (pin span and pitch), sign-off port budgets
+       ten M5 tracks (0.48 um) they need 15.4 um, so               so that the pins and their input registers stay  and skew at port registers
+       the group fits that span only at six tracks.                in the channel that they feed, and state the
+                                                                   pitch.
+38     The section says every other target holds, but    minor     Section Outline states that release 1.4          the compact sign-off configuration (outline
+       the requirements set the outline at RTL freeze              replaces the 54% start and the 34,420 um2        limit), the floorplan check of the compact
+       by a starting utilization of 54%, and section               outline by its own start and the 28,900 um2      layout
+       Floorplan makes 34,420 um2 a limit that every               limit, its only change of target. Section
+       later layout keeps. Release 1.4 starts at 64% in            Floorplan limits its rule to releases 1.0 to
+       an outline of its own, and neither departure is             1.3.
+       stated.
+39     The farthest sink, cap_ref1, is given as about    minor     About 222 um.                                    the clock report (arrival at each macro)
+       230 um from the clk pin. Its pins face west at x
+       120.4, so none is farther than 120.4 + 101.3 =
+       221.7 um, and the farthest flops, at the north
+       end of the reference channel and the south end
+       of the accumulator channel, are about 221 um
+       away.
 =====  ================================================  ========  ===============================================  =============================================

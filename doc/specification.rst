@@ -458,7 +458,7 @@ The outline is a rectangle of 1.5:1 with the long side north-south. From the est
 and 10,629 um2 of macros at a starting utilization of 54%, the core is about 148 x 221 um. The outline is
 fixed at RTL freeze from the frozen netlist's area: 6,861 um2 of standard cells and 10,629 um2 of macros,
 which at 54% and 1.5:1 give a core of 147.85 x 221.67 um and a die of 152.20 x 226.15 um. That outline is a
-limit: the die area is at most 34,420 um2, and every later layout keeps the outline. In what follows x runs
+limit: the die area is at most 34,420 um2, and every layout of releases 1.0 to 1.3 keeps the outline. In what follows x runs
 east from the west edge and y north from the south edge.
 
 ==============  ============  ==========================================================================
@@ -733,6 +733,163 @@ front of the failing pin, while a setup miss stops the build, since no spare can
 new cell. The chains are traced on the final netlist and must equal release 1.2's flop by flop. A
 layer-by-layer comparison of the two GDS files gives the masks that change, and fails on any front-end layer
 and on any layer that the configuration keeps.
+
+Compact derivative
+------------------
+
+Release 1.4 is a derivative of revision 0x03 for SoCs that carry two instances of the block and want the die
+area back. It has the function, register map, ID (0x03), ports, protocols, port timing and scan ports of
+release 1.3, at the requirements' 889 ps, in an outline of at most 28,900 um2. It is a full implementation from
+synthesis to GDS, and every other target of this specification holds. The RTL is release 1.3's revision
+0x03, resynthesized, with ``TAP_PAIRS`` 3, every unit and all 15 SRAMs at full size.
+
+Outline
+~~~~~~~
+
+Synthesis of revision 0x03 at 889 ps (``make GRADE=compact synth``) gives 50,074 cells, 8,746 of them
+registers. Its area report gives 6,861 um2 of standard cells, and the kit's areas of the netlist's cells sum
+to 7,084 um2, the count that the project's reports use. With the 10,629 um2 of the macros, 64% and 1.5:1 ask
+for a core of 134.98 x 202.47 um by the first figure and 135.8 x 203.7 um by the second. A core of exactly
+1.5:1 has a multiple of ten sites (0.054 um) by three tenths as many rows (0.27 um), and the largest one whose
+die stays within 28,900 um2 is 2,500 sites by 750 rows, 135.0 x 202.5 um (27,338 um2). With the 2.16 um
+margin on each side the die is 139.32 x 206.82 um, 28,814 um2, which is 5,606 um2 (16.3%) less than release
+1.1's 34,420 um2. The netlist fills that core to 64.0% by the area report and 64.8% by the kit's areas. The
+long side runs north-south, as before.
+
+Release 1.4 replaces the 54% start and the 34,420 um2 outline of section Floorplan by this start and a die
+of at most 28,900 um2. That is its only change of target, and its sign-off configuration holds it.
+
+Why release 1.1's floorplan does not shrink
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's tiers are as tall as their macro columns, two 42 um SRAMs and a 2 um gap, so in a 202.5 um core
+the two 86 um tiers would leave a stream band of 30.5 um instead of 49.7. In release 1.1's routed layout the
+band holds 3,390 um2 of cells: 1,546 of the FIR, 1,106 of the cross-spectrum accumulator, which settles
+between the spectra RAMs in the north tier and the correlation RAMs in the south tier, and the capture,
+register, sequencer and top-level cells. In a 30.5 um band that is 82% local density. The south tier holds
+the solver (1,981 um2) in a channel of its own, and the accumulator's channel beside the correlation RAMs
+would reach 69% if the accumulator moved there. The north tier, with the FFT engine and the capture logic,
+stays under 40%. The compact floorplan therefore moves macros, not only channels.
+
+Data flow
+~~~~~~~~~
+
+The capture RAMs are written from the stream input registers (observation, west edge) and the reference
+input (north edge), and the FFT's first stage reads them. The FFT writes the four spectra RAMs, and the
+accumulator reads them and read-modify-writes ``corr_pow`` and ``corr_ref``. The solver reads those two and
+writes ``weight``, and tap extraction loads the FIR's shadow taps from spectra RAM B (``spec_obs1`` and
+``spec_ref1``, where the inverse transform leaves them) during the load phase. The
+stream path runs from the observation pins on the west edge through the FIR to the corrected output on the
+east edge. The synthesized cells by unit are 1,883 um2 for the solver, 1,789 for the FIR, 1,216 for the
+accumulator, 788 for the FFT, 278 for capture, 148 for the register file, 84 for the sequencer, 435 for the
+eight capture wrappers, 124 for the four spectra wrappers, 204 for the two correlation wrappers and 56 for the
+weight wrapper (liberty areas of the netlist's cells, by the first level of their names). Scan, spares, the
+clock tree and repair added 17% to release 1.1's cells.
+
+Floorplan
+~~~~~~~~~
+
+All eight capture RAMs and the four spectra RAMs go to the north tier, beside the capture logic and the FFT
+that own them. The south tier keeps only ``weight``, ``corr_ref`` and ``corr_pow``, so it is as tall as the
+84 um correlation RAMs, and the band between the tiers is 32.5 um. In the figures below x runs east from the
+die's west edge and y north from its south edge.
+
+==================  ==============  ==============  ===========================================================
+Region              x (um)          y (um)          Content
+==================  ==============  ==============  ===========================================================
+north tier          2.2 to 137.2    118.7 to 204.7  ``cap_obs3`` over ``cap_obs2`` (MY) and ``cap_obs1`` over
+                                                    ``cap_obs0`` (R0) facing the observation capture channel
+                                                    (18.9 to 29.5); ``spec_ref0`` over ``spec_ref1`` (MY) and
+                                                    ``spec_obs0`` over ``spec_obs1`` (R0) facing the FFT channel
+                                                    (57.3 to 82.1), RAM B next to the band; ``cap_ref3`` over
+                                                    ``cap_ref2`` (MY) and ``cap_ref1`` over ``cap_ref0`` (R0)
+                                                    facing the reference capture channel (109.9 to 120.4);
+                                                    macro backs 2.16 um apart at 46.2 and 91.0
+stream band         2.2 to 137.2    86.2 to 118.7   input registers at the west edge, FIR delay line,
+                                                    multipliers and adder tree, output registers at the east
+                                                    edge, sequencer
+south tier          2.2 to 137.2    2.2 to 86.2     ``weight`` (MY) at the west edge, hanging from the band,
+                                                    with the APB bridge and register file under it; solver
+                                                    channel (18.9 to 66.3); ``corr_ref`` (MY) and ``corr_pow``
+                                                    (R0) facing the accumulator channel (83.0 to 120.4)
+==================  ==============  ==============  ===========================================================
+
+Every macro is R0 or MY and turns its pins to the logic that it serves. Macros in a column stand 2 um apart,
+and the outer macros sit flush with the core. Each pin face has the soft keep-out of release 1.1 (room for
+five hold buffers an input), and each macro a 1.08 um halo in which no row stands. The expected
+standard-cell density, from the synthesized areas above with release 1.1's 17% growth, over each region's
+rows net of halos, is:
+
+==================================  ==========  ============================================  ==========
+Region                              Free um2    Cells                                         Density
+==================================  ==========  ============================================  ==========
+observation capture channel         727         observation capture, four capture wrappers    about 57%
+FFT channel                         1,947       FFT, four spectra wrappers                    about 55%
+reference capture channel           719         reference capture, four capture wrappers      about 58%
+stream band                         4,240       FIR, sequencer, top level                     about 54%
+solver channel and under ``weight`` 4,530       solver, register file, weight wrapper         about 54%
+accumulator channel                 2,962       accumulator, correlation wrappers             about 56%
+==================================  ==========  ============================================  ==========
+
+The band is 135 um by 32.5 um for the FIR's 1,789 um2 (41% before scan and repair). Its samples run west to
+east along it, and each delay-line register fans out to the tap multipliers of its own position and the next,
+which lie within a few rows of it, so the delay-line nets stay short although the band is only 120 rows
+high. The accumulator keeps its own 37 um channel between the two RAMs that it read-modify-writes, instead of
+the band that it took in release 1.1, and the FFT's channel of 25 um holds its 788 um2 at about 55%. Spectra
+RAM B stands next to the band in each stack, 44 um nearer the accumulator and the FIR than RAM A.
+
+The risk region is the band. It holds the densest unit, and every route between the tiers crosses it: the
+accumulator's reads of spectra RAM B, the tap loads from spectra RAM B into the FIR's shadow set, and the
+register file's configuration wires to the north tier. The two 10.6 um capture channels, each with two pin
+faces, are the second risk, for routing at the macros' M4 pins. Each placement is judged before the tree is
+built: no global-route overflow, at most 70% placed density in every channel and in the band (the floorplan
+check counts them), and timing at SS within 5% of the period, with the spectra reads into the accumulator
+read among the worst paths. If a capture channel misses its density, each capture channel takes 1 um of the
+FFT channel's width.
+
+The expected utilization of the core, cells and macros together and by the kit's areas, is 64.8% at the
+start, 67.6% once the scan flops are swapped in at the floorplan, about 68.5% after placement with the spares,
+and about 71% after the tree and repair, against release 1.1's 54% and 58.4%.
+
+Pins
+~~~~
+
+Each interface keeps its edge. ``obs_*``, ``clk`` and ``rst_n`` stand around the west edge's middle (y 103.4)
+and ``cor_*`` around the east edge's middle, both in the band. ``ref_*`` enters the north edge over the
+reference capture channel (x 109.9 to 120.4). Its 33 pins stand about 0.32 um apart there (more than six M5
+tracks), not ten tracks as on the other edges, so that they and their input registers stay in the channel
+that they feed. APB, ``irq``, ``scan_en``, ``test_mode`` and the scan ports use
+the south edge from the core's west edge to ``corr_ref`` (x 2.2 to 66.3). Pins are on M4 and M5, ten tracks
+apart where the edge allows.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.1's rails, lower straps, SRAM grid and M7 straps at 5.4 um. The same current flows
+through 16% less die, and the bump arrays of the integration notes put fewer pads on it, so the M8 and M9
+mesh, which carries power only, stands at 5.4 um a net instead of 8.1. The floorplan's grid analysis (``make
+GRADE=compact grid``, 89.9 mW, 3.12 W/mm2) reads a worst drop of 4.15 mV (0.66%) on VDD and 3.84 mV (0.61%)
+on VSS, against 5.75 mV and 6.53 mV with release 1.1's mesh in the same outline, and 6.61 mV and 7.18 mV for
+release 1.1 in its own. Sign-off read 1.4 times the floorplan analysis on release 1.1. The sign-off's feed
+points take the bump alignment at which the analysis found the largest VDD drop, with the VDD array from
+(37.5, 12.5) um.
+
+Clock tree, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the west edge's middle, and the tree of section Clock tree is rebuilt for this
+placement: SLVT buffers, the SRAMs hung on the register tree with a buffer each, and an insertion delay of at
+most 350 ps and a skew of at most 80 ps at SS over every flop and SRAM clock pin. The farthest sinks
+(``cap_ref1`` and the flops at the north end of the reference channel) lie about 222 um (Manhattan) from the
+pin, against 258 um in release 1.1.
+
+The spare groups of release 1.2 (about 1% of the standard-cell area, on a grid over the core, each with a
+scan flop) are placed after the first global placement. A group whose grid point falls in a macro takes the
+nearest free sites outside it, its halo and the pin-face keep-outs, and the floorplan check fails on any
+spare inside a halo or keep-out. The eight chains are then stitched by location, as in section Test. The
+chains are release 1.4's own: their lengths and order follow its stitch, their polarity is as in section Test,
+and release 1.3's scan patterns do not apply to it. The clock inverters (``CKINVDC``) are barred from synthesis and repair, so no
+clock-class cell lies on a data or scan path.
 
 Formal properties
 -----------------

@@ -146,6 +146,22 @@ say [format "core                  %.2f x %.2f um" [expr {[$core dx] / double($d
 say [format "utilization           %.1f%% (cells, taps and macros over the core); standard cells alone %.1f%% of the core" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $core_area}]]
 
+# Starting utilization
+# Where STAGE_START_DB names the synthesized netlist's database, its cells and macros over the same core.
+if {[info exists ::env(STAGE_START_DB)] && $::env(STAGE_START_DB) ne ""} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(STAGE_START_DB)
+  set start_area 0.0
+  set start_cells 0
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    set start_area [expr {$start_area + [area_of [$inst getMaster]]}]
+    incr start_cells
+  }
+  if {!$start_cells} { miss "the starting database holds no cells" }
+  say [format "starting utilization  %.1f%% (%d cells and macros of the synthesized netlist, %.0f um2, over the core)" \
+    [expr {100.0 * $start_area / $core_area}] $start_cells $start_area]
+}
+
 # Pin sides
 # Each port must lie on the die edge of its interface.
 set die [$block getDieArea]
