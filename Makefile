@@ -50,14 +50,21 @@ export FLOW_GRADE = fast
 else ifeq ($(GRADE),compact)
 RTL_FILES := $(addprefix $(COMPACT_SOURCE_REL)/,$(call design_field,files))
 export FLOW_GRADE = compact
-# No clock-class cell on a data or scan path: the derivative bars the clock inverters from synthesis and repair.
-FLOW_DONT_USE_CELLS += CKINVDC*
 else ifneq ($(GRADE),release)
 $(error GRADE is release, fast or compact, not $(GRADE))
 endif
 
 include tools/flow.mk
 include flow/eco.mk
+
+# No clock-class cell on a data or scan path: the derivative bars the clock inverters from synthesis and repair,
+# and its stages are redone when the list changes.
+ifeq ($(GRADE),compact)
+FLOW_DONT_USE_CELLS += CKINVDC*
+endif
+empty :=
+space := $(empty) $(empty)
+DONT_USE_SETTING = DONT_USE=$(subst $(space),$(comma),$(strip $(FLOW_DONT_USE_CELLS)))
 
 # Stage folders
 SYNTH_DIR = $(STAGE_ROOT)/synth
@@ -104,9 +111,11 @@ SIGNOFF_CONFIG_compact = signoff/$(TOP)_compact.toml
 STAMP = scripts/stamp.sh
 FLOW_SETTINGS_release = flow/config.mk
 FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt flow/spare_cells.tcl CORE_PERIOD=$(GRADE_PERIOD)
-FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS)
+FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS) $(DONT_USE_SETTING)
 FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
-SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
+SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS) \
+  $(SYNTH_SETTINGS_$(GRADE))
+SYNTH_SETTINGS_compact = $(DONT_USE_SETTING)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOW_SETTINGS) flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
   flow/pdn.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
 PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/pins.tcl \
@@ -239,6 +248,9 @@ include flow/metal_eco.mk
 # Release 1.4
 include flow/compact.mk
 
+# Timing correlation with the sign-off
+include flow/correlation.mk
+
 # Synthesis of the patched RTL with the frozen synthesis script
 FECO_SYNTH_DIR = $(FECO_DIR)/synth
 FECO_SYNTH_INPUTS = $(FECO_DESIGN_JSON) $(FECO_RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS)
@@ -309,8 +321,9 @@ clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
 
 # Hold-buffer area, SLVT share, utilization and pin sides
-# The derivative's report also gives the starting utilization, from the synthesized netlist's database.
-physical_start_compact = STAGE_START_DB=$(FLOORPLAN_DIR)/results/1_synth.odb
+# The derivative's report also gives the starting utilization, from the synthesized netlist's database, and
+# fails on any clock-class cell.
+physical_start_compact = STAGE_START_DB=$(FLOORPLAN_DIR)/results/1_synth.odb STAGE_NO_CLOCK_CELLS=1
 physical-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
 	$(physical_start_$(LAYOUT)) $(call physical_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb)
@@ -319,9 +332,10 @@ physical-report: $(LAYOUT_DIR)/$(TOP).gds
 physical-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)/bad_physical
 	$(call make_bad_layout,$(PROJECT)/tests/physical/make_bad.tcl,$(LAYOUT_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_physical/bad.odb)
-	if $(call physical_report,$(REPORT_DIR)/bad_physical,$(REPORT_DIR)/bad_physical/bad.odb); then \
+	if $(physical_start_$(LAYOUT)) $(call physical_report,$(REPORT_DIR)/bad_physical,$(REPORT_DIR)/bad_physical/bad.odb); then \
 	  echo "physical-report-fails: the report passed a bad layout"; exit 1; \
 	else echo "physical-report-fails: the report failed on the bad layout, as it must"; fi
+	$(if $(physical_start_$(LAYOUT)),grep -q 'FAIL 1 clock-class cells lie off the clock tree' $(REPORT_DIR)/bad_physical/physical_report.log)
 
 # Bump feed points for sign-off's drop analysis, from the floorplan's grid
 power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb

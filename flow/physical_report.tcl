@@ -75,6 +75,18 @@ say [format "standard cells        %d, %.1f um2 without fill, decap and taps" $c
 say [format "hold buffers          %d, %.1f um2, %.2f%% of the standard-cell area (limit under %.0f%%)" $hold_cells $hold_area $hold_share $hold_share_limit]
 if {$hold_share >= $hold_share_limit} { miss [format "hold buffers take %.2f%% of the standard-cell area" $hold_share] }
 
+# Clock-class cells
+# The clock tree is built from buffers, so a clock inverter or clock buffer can only sit on a data or scan path.
+# Where STAGE_NO_CLOCK_CELLS is 1 any such cell is a miss; elsewhere the cells are listed.
+set clock_class {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(CKINV|CKBUF)} [[$inst getMaster] getName]]} { lappend clock_class "[$inst getName] [[$inst getMaster] getName]" }
+}
+say "clock-class cells     [llength $clock_class][expr {[llength $clock_class] ? ": [join [lrange $clock_class 0 4] {, }]" : ""}]"
+if {[llength $clock_class] && [info exists ::env(STAGE_NO_CLOCK_CELLS)] && $::env(STAGE_NO_CLOCK_CELLS)} {
+  miss "[llength $clock_class] clock-class cells lie off the clock tree"
+}
+
 # Threshold voltages
 set slvt_share [expr {100.0 * $slvt / $cells}]
 say [format "SLVT cells            %d, %.2f%% of the standard cells (limit %.0f%%)" $slvt $slvt_share $slvt_share_limit]

@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Put a clock inverter on a data path
+set inverter ""
+foreach inst [$block getInsts] {
+  if {[string match INVx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    set inverter $inst
+    break
+  }
+}
+if {$inverter eq ""} { error "make_bad: no INVx2 to swap" }
+$inverter swapMaster [$db findMaster CKINVDCx5p33_ASAP7_75t_SL]
+
 # Move cor_valid to the west edge
 set bterm [$block findBTerm cor_valid]
 set pin [lindex [$bterm getBPins] 0]
@@ -31,4 +42,4 @@ odb::dbBox_create $pin $layer $west $south [expr {$west + $width}] $north
 $pin setPlacementStatus PLACED
 
 write_db $::env(BAD_DB)
-puts "make_bad: $swapped cells turned to SLVT and cor_valid moved to the west edge in $::env(BAD_DB)"
+puts "make_bad: $swapped cells turned to SLVT, [$inverter getName] made a clock inverter and cor_valid moved to the west edge in $::env(BAD_DB)"
