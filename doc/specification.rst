@@ -867,12 +867,13 @@ Power grid
 
 The grid keeps release 1.1's rails, lower straps, SRAM grid and M7 straps at 5.4 um. The same current flows
 through 16% less die, and the bump arrays of the integration notes put fewer pads on it, so the M8 and M9
-mesh, which carries power only, stands at 5.4 um a net instead of 8.1. The floorplan's grid analysis (``make
-GRADE=compact grid``, 89.9 mW, 3.12 W/mm2) reads a worst drop of 4.15 mV (0.66%) on VDD and 3.84 mV (0.61%)
-on VSS, against 5.75 mV and 6.53 mV with release 1.1's mesh in the same outline, and 6.61 mV and 7.18 mV for
-release 1.1 in its own. Sign-off read 1.4 times the floorplan analysis on release 1.1. The sign-off's feed
-points take the bump alignment at which the analysis found the largest VDD drop, with the VDD array from
-(37.5, 12.5) um.
+mesh, which carries power only, stands at 6.0 um a net instead of 8.1, with the same 2 um straps. Straps of 1 um
+or more need 1 um of spacing on M8 and M9, so 6.0 um is the densest pitch for them. The floorplan's grid
+analysis (``make GRADE=compact grid``, 89.9 mW, 3.12 W/mm2) reads a worst drop of 3.80 mV (0.60%) on VDD and
+4.35 mV (0.69%) on VSS, against 5.75 mV and 6.53 mV with release 1.1's mesh in the same outline, and 6.61 mV
+and 7.18 mV for release 1.1 in its own. Sign-off read 1.4 times the floorplan analysis on release 1.1. The
+sign-off's feed points take the bump alignment at which the analysis found the largest VDD drop, with the VDD
+array from (0.0, 25.0) um.
 
 Clock tree, scan and spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

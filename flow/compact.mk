@@ -42,10 +42,10 @@ COMPACT_FLOW_SCRIPTS = flow/compact/macros.tcl flow/compact/pins.tcl flow/compac
   flow/compact/plan.tcl
 
 # Bump feed points of the derivative's outline
-# The floorplan's grid analysis found the largest VDD drop with the VDD array from (37.5, 12.5) um, so the
+# The floorplan's grid analysis found the largest VDD drop with the VDD array from (0.0, 25.0) um, so the
 # sign-off's feed points take that alignment.
 COMPACT_POWER = signoff/$(TOP)_compact.power.toml
-COMPACT_BUMP_ORIGIN = 37.5 12.5
+COMPACT_BUMP_ORIGIN = 0.0 25.0
 compact_bump_sources = BUMP_VDD_ORIGIN="$(COMPACT_BUMP_ORIGIN)" SOURCES_TARGET="GRADE=compact compact-power-sources" $(call bump_sources,$(1),$(2))
 .PHONY: compact-power-sources
 ifeq ($(GRADE),compact)

@@ -395,7 +395,7 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 }
 
 # Upper mesh
-# M8 and M9 carry 2 um straps at 5.4 um a net.
+# M8 and M9 carry 2 um straps at 6.0 um a net.
 foreach layer {M8 M9} {
   set centres {}
   set net [$block findNet VDD]
@@ -414,7 +414,7 @@ foreach layer {M8 M9} {
     lappend steps [format %.2f [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]]
   }
   set steps [lsort -unique $steps]
-  check {[llength $centres] > 1 && $steps eq "5.40"} "VDD straps on $layer are 2 um wide at 5.4 um ([llength $centres] straps, steps $steps)"
+  check {[llength $centres] > 1 && $steps eq "6.00"} "VDD straps on $layer are 2 um wide at 6.0 um ([llength $centres] straps, steps $steps)"
 }
 
 # Scan chains

@@ -23,10 +23,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Upper straps
 # VDD and VSS alternate on M7 to M9, so that a 16 um pad covers straps of its own net wherever it lies.
 # The same current flows through 16% less die and fewer bumps than in the full-size outline, so the M8 and M9
-# mesh, which carries power only, stands at 5.4 um a net instead of 8.1, with 2 um straps.
+# mesh, which carries power only, stands at 6.0 um a net instead of 8.1, with 2 um straps. Straps 1 um wide or
+# more need 1 um of spacing on M8 and M9, which sets the pitch.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 # Vias
 # The cut pitches above M6 keep pdngen's via arrays within the deck's spacing rules.
