@@ -321,9 +321,10 @@ clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
 
 # Hold-buffer area, SLVT share, utilization and pin sides
-# The derivative's report also gives the starting utilization, from the synthesized netlist's database, and
-# fails on any clock-class cell.
-physical_start_compact = STAGE_START_DB=$(FLOORPLAN_DIR)/results/1_synth.odb STAGE_NO_CLOCK_CELLS=1
+# The derivative's report also gives the starting utilization, from the synthesized netlist's cells and macros,
+# and fails on any clock-class cell.
+physical_start_compact = STAGE_START_AREA="$$($(PYTHON) scripts/netlist_area.py $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(SRAM_LEFS))" \
+  STAGE_NO_CLOCK_CELLS=1
 physical-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
 	$(physical_start_$(LAYOUT)) $(call physical_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb)

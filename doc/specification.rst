@@ -747,13 +747,13 @@ Outline
 ~~~~~~~
 
 Synthesis of revision 0x03 at 889 ps (``make GRADE=compact synth``) gives 50,074 cells, 8,746 of them
-registers. Its area report gives 6,861 um2 of standard cells, and the kit's areas of the netlist's cells sum
-to 7,084 um2, the count that the project's reports use. With the 10,629 um2 of the macros, 64% and 1.5:1 ask
+registers. Its area report gives 6,861 um2 of standard cells, and the LEF areas of the netlist's cells sum to
+7,071 um2, the count that the project's reports use. With the 10,629 um2 of the macros, 64% and 1.5:1 ask
 for a core of 134.98 x 202.47 um by the first figure and 135.8 x 203.7 um by the second. A core of exactly
 1.5:1 has a multiple of ten sites (0.054 um) by three tenths as many rows (0.27 um), and the largest one whose
 die stays within 28,900 um2 is 2,500 sites by 750 rows, 135.0 x 202.5 um (27,338 um2). With the 2.16 um
 margin on each side the die is 139.32 x 206.82 um, 28,814 um2, which is 5,606 um2 (16.3%) less than release
-1.1's 34,420 um2. The netlist fills that core to 64.0% by the area report and 64.8% by the kit's areas. The
+1.1's 34,420 um2. The netlist fills that core to 64.0% by the area report and 64.7% by the LEF areas. The
 long side runs north-south, as before.
 
 Release 1.4 replaces the 54% start and the 34,420 um2 outline of section Floorplan by this start and a die
@@ -847,7 +847,7 @@ check counts them), and timing at SS within 5% of the period, with the spectra r
 read among the worst paths. If a capture channel misses its density, each capture channel takes 1 um of the
 FFT channel's width.
 
-The expected utilization of the core, cells and macros together and by the kit's areas, is 64.8% at the
+The expected utilization of the core, cells and macros together and by the LEF areas, is 64.7% at the
 start, 67.6% once the scan flops are swapped in at the floorplan, about 68.5% after placement with the spares,
 and about 71% after the tree and repair, against release 1.1's 54% and 58.4%.
 

@@ -159,19 +159,16 @@ say [format "utilization           %.1f%% (cells, taps and macros over the core)
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $core_area}]]
 
 # Starting utilization
-# Where STAGE_START_DB names the synthesized netlist's database, its cells and macros over the same core.
-if {[info exists ::env(STAGE_START_DB)] && $::env(STAGE_START_DB) ne ""} {
-  set start_db [odb::dbDatabase_create]
-  odb::read_db $start_db $::env(STAGE_START_DB)
-  set start_area 0.0
-  set start_cells 0
-  foreach inst [[[$start_db getChip] getBlock] getInsts] {
-    set start_area [expr {$start_area + [area_of [$inst getMaster]]}]
-    incr start_cells
+# Where STAGE_START_AREA gives the synthesized netlist's area and instance count, its cells and macros over the
+# same core.
+if {[info exists ::env(STAGE_START_AREA)] && $::env(STAGE_START_AREA) ne ""} {
+  lassign $::env(STAGE_START_AREA) start_area start_cells
+  if {![string is double -strict $start_area] || ![string is integer -strict $start_cells] || $start_cells == 0} {
+    miss "the starting area '$::env(STAGE_START_AREA)' can't be read"
+  } else {
+    say [format "starting utilization  %.1f%% (%d cells and macros of the synthesized netlist, %.0f um2, over the core)" \
+      [expr {100.0 * $start_area / $core_area}] $start_cells $start_area]
   }
-  if {!$start_cells} { miss "the starting database holds no cells" }
-  say [format "starting utilization  %.1f%% (%d cells and macros of the synthesized netlist, %.0f um2, over the core)" \
-    [expr {100.0 * $start_area / $core_area}] $start_cells $start_area]
 }
 
 # Pin sides

@@ -66,11 +66,13 @@ check {$core_box eq $asked} "the core is the planned core ([join $core_box { }] 
 check {[setting CORE_UTILIZATION] eq ""} "no utilization sizes the core"
 
 # Utilization of the placed design
+# Fill and decap cells are physical only and left out.
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -240,7 +242,7 @@ foreach {name box} $regions {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] ne "CORE" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set cell [$inst getBBox]
     set used [expr {$used + [overlap [list [um [$cell xMin]] [um [$cell yMin]] [um [$cell xMax]] [um [$cell yMax]]] $box]}]
   }
