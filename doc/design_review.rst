@@ -220,10 +220,10 @@ Case   Failing case                                      Severity  Fix          
        route runs from the north tier's FFT channel
        into the band.
 37     The 33 ref_* pins are given the reference         minor     Keep ref_* over the reference capture channel,   the floorplan check of the compact layout
-       capture channel's x 109.9 to 120.4 (10.5 um). At            about 0.32 um apart (more than six M5 tracks),   (pin span and pitch), sign-off port budgets
-       ten M5 tracks (0.48 um) they need 15.4 um, so               so that the pins and their input registers stay  and skew at port registers
-       the group fits that span only at six tracks.                in the channel that they feed, and state the
-                                                                   pitch.
+       capture channel's x 109.9 to 120.4 (10.5 um). At            so that the pins and their input registers stay  (pin span and pitch), sign-off port budgets
+       ten M5 tracks (0.48 um) they need 15.4 um, so               in the channel that they feed, and state the     and skew at port registers
+       the group fits that span only at six tracks.                pitch: the pin placer packs each group at two
+                                                                   tracks (0.096 um), so they take about 3.2 um.
 38     The section says every other target holds, but    minor     Section Outline states that release 1.4          the compact sign-off configuration (outline
        the requirements set the outline at RTL freeze              replaces the 54% start and the 34,420 um2        limit), the floorplan check of the compact
        by a starting utilization of 54%, and section               outline by its own start and the 28,900 um2      layout

@@ -9,6 +9,52 @@ in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
 1.1*), and from the layout and reports of that build. A figure from any other run names it.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the compact derivative of revision 0x03: the function, register map and ID of release 1.3 at
+889 ps, implemented anew in a die of 28,814 um2 instead of 34,420 um2 (*TEABERRY-ORX specification*, section
+Compact derivative). Its figures come from the working build of commit ``aea8bd1``, whose views ``make
+GRADE=compact handoff handoff-fails`` built and checked into the build folder's ``handoff_compact/``, with the
+same file names as the other releases.
+
+What you must change:
+
+* The outline. The block is 139.32 by 206.82 um, the long side north-south as before. Use release 1.4's
+  abstract and re-place the two instances in the chip floorplan.
+* The pin positions. Every interface keeps its edge, layer and order, but the positions move:
+
+  ======================================  =====  =====  ==============================
+  Ports                                   Edge   Layer  Position (um)
+  ======================================  =====  =====  ==============================
+  ``obs_i``, ``obs_valid``, ``clk``,      west   M4     y 108.49 to 111.76
+  ``rst_n``, ``obs_q``
+  ``cor_i``, ``cor_valid``, ``cor_q``     east   M4     y 95.53 to 98.60
+  ``ref_i``, ``ref_valid``, ``ref_q``     north  M5     x 114.73 to 117.80
+  APB, ``irq``, ``scan_en``,              south  M5     x 2.22 to 66.25
+  ``test_mode``, scan
+  ======================================  =====  =====  ==============================
+
+* The timing views, the netlist, the SPEF and the GDS, which are new. The mean clock arrival at the clk
+  registers is 204.3 ps at SS and 131.3 ps at FF, and at the pclk registers 78.6 ps and 52.4 ps. Balance your
+  tree to the latency that release 1.4's views give.
+* The power grid connection. The M8 and M9 straps stand at 6.0 um a net (2.0 um wide, VDD and VSS 3.0 um apart
+  from centre to centre), not 8.1 um. On M9, VDD has 22 straps from x 6.16 to 132.16 and VSS 23 from x 3.16
+  to 135.16, each from y 2.151 to 204.669.
+* The bump plan. The analysis takes the VDD array of 16 um pads at 50 um with its origin at (0.0, 25.0) um of
+  the block, so VDD pads at x 0, 50 and 100 and y 25, 75, 125 and 175 (12 pads, 224 feed points), and the VSS
+  array half a pitch off it at x 25, 75 and 125 and y 0, 50, 100, 150 and 200 (15 pads, 297 points). Place
+  each instance so that its origin falls on a VDD bump centre, 25 um below another. The drop with that plan is
+  6.91 mV (1.10%) on VDD and 5.16 mV (0.82%) on VSS at 104.8 mW, within the 2% limit.
+* The scan chains. The chains are release 1.4's own: 1,247 flops on each of chains 0 to 6 and 84 on chain 7,
+  in the order of its stitch, with the polarity of the other releases. Release 1.3's patterns do not apply.
+
+What stays: the ports and their directions, the protocols, the register map and ``ID`` (0x03), the port
+budgets (445 ps on ``obs_*``, 400 ps on ``ref_*``, 355 ps on ``cor_*``, 4 ns on the APB), the minimum reset
+lengths at 889 ps, the scan ports, modes and shift clock, and the stream's function and latency. The block's
+setup slack is +23.3 ps at SS and its hold slack +3.0 ps at FF. It carries 603 spare cells in 67 groups for a
+later metal-only ECO, all free.
+
 Changes in release 1.3
 ----------------------
 

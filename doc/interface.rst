@@ -3,8 +3,8 @@ TEABERRY-ORX interface
 
 This document gives every port and register of ``teaberry_orx`` and the outcome wherever two requests meet
 on one address or resource. The function behind them is in *TEABERRY-ORX specification*. It describes
-revision 0x03 (release 1.3). What differs from revisions 0x01 (release 1.0) and 0x02 (releases 1.1 and 1.2)
-is listed at the end.
+revision 0x03 (releases 1.3 and 1.4). What differs from revisions 0x01 (release 1.0) and 0x02 (releases 1.1
+and 1.2) is listed at the end.
 
 Ports
 -----
@@ -274,3 +274,8 @@ Item                   Revision 0x02               Revision 0x03
 
 The stream path and its latency of eight cycles, the update, every other register, the ports and their timing
 and the scan chains (their lengths and order) are as in revision 0x02.
+
+Release 1.4 is revision 0x03 implemented anew at 889 ps in a smaller outline. Its ports, their timing, the
+registers and ``ID`` are those of release 1.3. Its scan chains are its own: eight chains from ``scan_in`` to
+``scan_out`` on the same clocks and with the same polarity, but with the lengths and order that its stitch
+gives, so release 1.3's scan patterns do not apply to it.

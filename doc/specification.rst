@@ -827,7 +827,7 @@ observation capture channel         727         observation capture, four captur
 FFT channel                         1,947       FFT, four spectra wrappers                    about 55%
 reference capture channel           719         reference capture, four capture wrappers      about 58%
 stream band                         4,240       FIR, sequencer, top level                     about 54%
-solver channel and under ``weight`` 4,530       solver, register file, weight wrapper         about 54%
+solver channel, under ``weight``    4,530       solver, register file, weight wrapper         about 54%
 accumulator channel                 2,962       accumulator, correlation wrappers             about 56%
 ==================================  ==========  ============================================  ==========
 
@@ -856,11 +856,12 @@ Pins
 
 Each interface keeps its edge. ``obs_*``, ``clk`` and ``rst_n`` stand around the west edge's middle (y 103.4)
 and ``cor_*`` around the east edge's middle, both in the band. ``ref_*`` enters the north edge over the
-reference capture channel (x 109.9 to 120.4). Its 33 pins stand about 0.32 um apart there (more than six M5
-tracks), not ten tracks as on the other edges, so that they and their input registers stay in the channel
-that they feed. APB, ``irq``, ``scan_en``, ``test_mode`` and the scan ports use
-the south edge from the core's west edge to ``corr_ref`` (x 2.2 to 66.3). Pins are on M4 and M5, ten tracks
-apart where the edge allows.
+reference capture channel (x 109.9 to 120.4), so that the pins and their input registers stay in the channel
+that they feed. APB, ``irq``, ``scan_en``, ``test_mode`` and the scan ports use the south edge from the core's
+west edge to ``corr_ref`` (x 2.2 to 66.3). Pins are on M4 on the west and east edges and on M5 on the north and
+south edges. The pin placer packs each ordered group at two tracks (0.096 um), as in every earlier release, so
+the 33 reference pins take about 3.2 um of their channel; the region that each group may use is ten tracks a
+pin where the edge allows, and the reference channel itself for ``ref_*``.
 
 Power grid
 ~~~~~~~~~~
@@ -889,7 +890,8 @@ scan flop) are placed after the first global placement. A group whose grid point
 nearest free sites outside it, its halo and the pin-face keep-outs, and the floorplan check fails on any
 spare inside a halo or keep-out. The eight chains are then stitched by location, as in section Test. The
 chains are release 1.4's own: their lengths and order follow its stitch, their polarity is as in section Test,
-and release 1.3's scan patterns do not apply to it. The clock inverters (``CKINVDC``) are barred from synthesis and repair, so no
+and release 1.3's scan patterns do not apply to it. With 67 spare groups (603 cells) the 8,813 flops stand
+1,247 on each of chains 0 to 6 and 84 on chain 7. The clock inverters (``CKINVDC``) are barred from synthesis and repair, so no
 clock-class cell lies on a data or scan path.
 
 Formal properties

@@ -9,7 +9,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} continue
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]} continue
   set master [$db findMaster $twin]
   if {$master eq "NULL"} continue
   $inst swapMaster $master
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 # Put a clock inverter on a data path
 set inverter ""
 foreach inst [$block getInsts] {
-  if {[string match INVx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
+  if {[string match INVx2_ASAP7_75t_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set inverter $inst
     break
   }
