@@ -562,13 +562,18 @@ define check_handoff
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 	  $(call handoff_sdc_slacks,$(2)/project_$(mode)_$(corner).txt,$(FINAL_DB),$(corner),$(1)/$(TOP)_$(corner).spef,constraints/$(TOP).$(mode).sdc);\
 	  $(call handoff_sdc_check,$(2),$(1)/$(TOP)_$(mode).sdc,$(mode),$(corner),$(1)/$(TOP)_$(corner).spef,$(2)/project_$(mode)_$(corner).txt);))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_alone,$(1)/$(TOP)_$(mode).sdc);)
 endef
+
+# Stand-alone constraints name no setting of the flow and read no environment
+handoff_sdc_alone = if grep -n -E '::env|CORE_PERIOD|FLOW_GRADE' $(1); then echo "handoff: $(1) names a setting of the flow"; exit 1; fi
 
 handoff-check:
 	$(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_WORK)/check)
 
 # The checks must fail on an abstract without a port and an M5 obstruction, on an SS view of each mode without a
-# port and with a slower clock-to-output, and on stand-alone constraints of each mode with one budget off by 10 ps
+# port and with a slower clock-to-output, on stand-alone constraints of each mode with one budget off by 10 ps,
+# and on stand-alone constraints that name a setting of the flow
 handoff-fails: handoff-check
 	rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad
 	$(PYTHON) tests/handoff/make_bad.py $(HANDOFF_DIR) $(HANDOFF_WORK)/bad
@@ -590,6 +595,9 @@ handoff-fails: handoff-check
 	if $(call handoff_sdc_check,$(HANDOFF_WORK)/bad,$(HANDOFF_WORK)/bad/$(TOP)_shift.sdc,shift,ff,$(HANDOFF_DIR)/$(TOP)_ff.spef,$(HANDOFF_WORK)/check/project_shift_ff.txt); then \
 	  echo "handoff-fails: the constraints check passed bad shift constraints"; exit 1; fi
 	grep '^FAIL scan_in\[3\] hold' $(HANDOFF_WORK)/bad/sdc_shift_ff.txt
+	sed '1a # CORE_PERIOD sets core_period in the flow.' $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_WORK)/bad/named_setting.sdc
+	if ( $(call handoff_sdc_alone,$(HANDOFF_WORK)/bad/named_setting.sdc) ); then \
+	  echo "handoff-fails: the constraints check passed constraints that name a setting of the flow"; exit 1; fi
 	echo "handoff-fails: every check failed on its bad copy, as it must"
 
 # Picture of the final layout for the README

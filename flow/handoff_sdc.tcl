@@ -64,7 +64,17 @@ proc port_delay {kind side budget clock} {
 set edges {}
 set rewritten 0
 set in [open $source_path]
-foreach line [split [read $in] \n] {
+set source_lines [split [read $in] \n]
+close $in
+
+# Leave out the comments that name a setting of the flow
+# The constraints stand alone, so a comment on where the environment sets a value goes with that setting.
+set flow_settings {}
+foreach line $source_lines {
+  if {[regexp {^if \{\[info exists ::env\((\w+)\)\]\}} $line -> variable]} { lappend flow_settings $variable }
+}
+foreach line $source_lines {
+  if {[string match #* [string trim $line]] && [llength $flow_settings] && [regexp [join $flow_settings |] $line]} continue
   if {[regexp {^source\s+\S*sdc\.tcl\s*$} $line]} {
     lappend lines "# The budgets count from the mean clock arrival at the registers, measured on the layout above at each"
     lappend lines "# corner. The register whose arrival lies nearest the mean stands for it, taken late for a launch outside"
@@ -103,7 +113,6 @@ foreach line [split [read $in] \n] {
   if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|/opt/signoff} $line]} { error "handoff_sdc: unread line in $source_path: $line" }
   lappend lines $line
 }
-close $in
 if {!$rewritten || ![dict size $edges]} { error "handoff_sdc: no port budget in $source_path" }
 
 # Write the constraints
