@@ -40,8 +40,9 @@ scan_out       out    8                scan chain outputs, 0 in func
 
 The streams have no ready. A sample is taken in every clk cycle in which its valid is high. A sample that
 arrives while the core is in reset is dropped. ``cor_valid`` follows ``obs_valid`` by eight cycles and is low
-while the core is in reset and for the first eight cycles after. Inputs are registered at the ports and
-outputs come straight from registers.
+while the core is in reset and for the first eight cycles after. While ``cor_valid`` is low, ``cor_i`` and
+``cor_q`` keep the last corrected sample. Inputs are registered at the ports and outputs come straight from
+registers.
 
 APB transfers
 -------------
