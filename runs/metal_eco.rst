@@ -68,7 +68,7 @@ The worst path after the ECO is the read of ``ID`` into ``response_rdata[8]``: t
 now drives a spare inverter and the OAI21 that adds the revision bit, two gates more on a path that had about
 70 ps to spare. The stage's timing reads +7.76 ps on it. Sign-off reads +18.0 ps on the same path, because
 its delays of the path's OA332 and AND gates come out about 10 ps smaller than the stage's; on release 1.2 the
-two agreed within 0.4 ps on a solver path. Both figures meet the target. *Timing correlation of release 1.3*
+two agreed within 0.4 ps on a solver path. Both figures meet the target. *Timing correlation with the sign-off*
 later traced the difference to the router's multi-input switching model on the OA332, whose A2 and A3 share
 one net (9.6 ps of the 10.2). Hold is unchanged: the new paths have 39 ps or more at FF.
 

@@ -1,5 +1,5 @@
-Timing correlation of release 1.3
-=================================
+Timing correlation with the sign-off
+====================================
 
 The post-route stage times every layout itself, in the router's timer, with the sign-off constraints of both
 modes and the layout's own extraction, and its repair trusts those figures to within its margins of 2 ps. On
@@ -218,3 +218,220 @@ none of the setup ones and one of the hold ones remain. Three groups were not tr
 The comparison reads the ``slack``, ``worst`` and ``end`` rows of the sign-off's ``sta.tsv``, a file that
 ``signoff help`` does not describe. Where its form changes, the script stops with an unparsed line rather than
 give a figure.
+
+Release 1.4
+-----------
+Release 1.4 (the compact grade, 889 ps) was laid out and signed off in the working build of commit ``aea8bd1``,
+so the comparison reads the layout's own sign-off folder (``build/signoff/teaberry_orx-compact``) and both sides
+read the same final DEF (sha256 ``a99bce6afc3d…``). Both sides time exactly the same endpoints (18,746 for setup
+at SS, 18,738 for functional hold at FF and 18,723 for shift-mode hold at FF). The worst hold at FF is 2.95 ps in
+the flow and 3.03 ps in the sign-off in both modes, so shift-mode hold again has no table of its own.
+
+Functional setup, flow at the slow corner, sign-off at SS:
+
+======  ==================================================  =====  ========  ==========
+Rank    Endpoint                                            Flow   Sign-off  Difference
+======  ==================================================  =====  ========  ==========
+1/1     ``u_xspec.product_high[1][19]$_DFF_P_/D``           23.24     23.29       +0.05
+2/2     ``u_fir.re_a_low[2][22]$_DFF_P_/D``                 24.80     24.89       +0.09
+3/4     ``u_fft.u_butterfly.imag_real_high[23]$_DFF_P_/D``  26.81     27.25       +0.44
+4/5     ``u_fir.re_a_low[2][23]$_DFF_P_/D``                 27.19     27.28       +0.09
+5/3     ``u_fir.re_b_low[2][23]$_DFF_P_/D``                 25.74     27.74       +2.00
+6/7     ``u_fir.re_a_low[1][22]$_DFF_P_/D``                 29.57     30.44       +0.87
+7/10    ``u_fir.im_a_low[1][22]$_DFF_P_/D``                 31.33     31.64       +0.31
+8/8     ``u_fft.u_butterfly.imag_imag_high[23]$_DFF_P_/D``  29.72     32.53     +2.81 *
+9/11    ``u_fft.u_butterfly.imag_real_high[18]$_DFF_P_/D``  32.67     32.80       +0.13
+10/13   ``u_fft.u_butterfly.real_real_low[25]$_DFF_P_/D``   33.00     33.07       +0.07
+11/12   ``u_fir.re_a_low[1][23]$_DFF_P_/D``                 32.71     33.58       +0.87
+12/14   ``u_solver.u_n1_mac.high_product[24]$_DFFE_PP_/D``  33.19     34.19       +1.00
+13/17   ``u_fir.im_a_low[1][23]$_DFF_P_/D``                 34.13     34.45       +0.32
+14/18   ``u_capture.gap[15]$_DFFE_PP_/D``                   34.92     34.92       +0.00
+15/19   ``u_solver.u_n1_mac.high_product[17]$_DFFE_PP_/D``  34.95     35.20       +0.25
+16/20   ``u_fft.u_butterfly.real_real_low[18]$_DFF_P_/D``   35.17     35.24       +0.07
+17/24   ``u_xspec.product_high[1][18]$_DFF_P_/D``           36.11     36.15       +0.04
+18/22   ``u_fft.u_butterfly.imag_real_high[16]$_DFF_P_/D``  35.96     36.17       +0.21
+19/21   ``u_fir.tap_re[2][27]$_DFF_P_/D``                   35.82     36.44       +0.62
+20/23   ``u_fft.u_butterfly.imag_real_high[24]$_DFF_P_/D``  36.11     36.55       +0.44
+320/6   ``u_solver.u_normalize.s2_im[17]$_DFFE_PP_/D``      28.39     71.10    +42.71 *
+153/9   ``u_solver.u_normalize.s1_im[17]$_DFFE_PP_/D``      31.24     56.04    +24.80 *
+33/15   ``u_fir.re_b_high[2][21]$_DFF_P_/D``                33.20     42.66     +9.46 *
+169/16  ``u_solver.u_normalize.s1_im[16]$_DFFE_PP_/D``      33.83     57.95    +24.12 *
+======  ==================================================  =====  ========  ==========
+
+Functional hold, flow at the fast corner, sign-off at FF:
+
+=====  ==============================================  ====  ========  ==========
+Rank   Endpoint                                        Flow  Sign-off  Difference
+=====  ==============================================  ====  ========  ==========
+1/1    ``u_xspec.operand_b[1][16]$_DFF_P_/SI``         2.95      3.03       +0.08
+2/2    ``u_corr_pow.u_macro/wd_in[59]``                3.52      3.50       -0.02
+3/3    ``u_fft.u_butterfly.u_product[15]$_DFF_P_/SI``  3.87      3.78       -0.09
+4/4    ``u_fir.shadow_g_im[1][14]$_DFFE_PP_/SI``       3.92      3.94       +0.02
+5/5    ``u_corr_pow.u_macro/wd_in[56]``                3.98      3.96       -0.02
+6/6    ``u_corr_pow.u_macro/wd_in[45]``                4.09      4.09       +0.00
+7/7    ``u_corr_pow.u_macro/wd_in[60]``                4.23      4.22       -0.01
+8/8    ``u_solver.s2_im_full[30]$_DFFE_PP_/SI``        4.72      4.71       -0.01
+9/10   ``u_xspec.term[0][1]$_DFF_P_/SI``               4.82      4.83       +0.01
+10/9   ``u_fir.shadow_h1_im[1][10]$_DFFE_PP_/SI``      4.82      4.83       +0.01
+11/11  ``u_corr_pow.u_macro/wd_in[54]``                4.89      4.89       +0.00
+12/13  ``u_fft.butterfly_v[13]$_DFF_P_/SI``            5.10      5.04       -0.06
+13/12  ``u_xspec.write_data[1]$_DFF_P_/SI``            5.06      5.06       +0.00
+14/14  ``u_fir.shadow_q_re[0][6]$_DFFE_PP_/SI``        5.16      5.16       +0.00
+15/15  ``u_xspec.write_data[2]$_DFF_P_/SI``            5.23      5.23       +0.00
+16/16  ``u_corr_pow.u_macro/wd_in[3]``                 5.26      5.24       -0.02
+17/17  ``u_fir.shadow_h2_re[2][3]$_DFFE_PP_/SI``       5.27      5.29       +0.02
+18/18  ``u_corr_pow.u_macro/wd_in[43]``                5.31      5.30       -0.01
+19/19  ``u_fir.shadow_q_re[1][7]$_DFFE_PP_/SI``        5.37      5.39       +0.02
+20/24  ``u_fft.obs_hold[28]$_DFF_P_/SI``               5.56      5.50       -0.06
+21/20  ``u_fir.shadow_g_re[1][11]$_DFFE_PP_/SI``       5.52      5.52       +0.00
+=====  ==============================================  ====  ========  ==========
+
+Five setup rows differ by more than 2 ps, and in each the flow reads less slack than the sign-off. The hold rows
+agree within 0.09 ps either way.
+
+Causes of the gaps
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``setup.rpt`` holds none of the five endpoints, since it lists only the 5 worst paths of each path
+group. Their sign-off paths were read instead in a scratch session that ran the flow's timing script on the same
+database, extraction and constraints with the router's multi-input switching model turned off. For each endpoint
+it picked the startpoint that the sign-off's ``sta.tsv`` names and read the sign-off's slack within 0.06 ps:
+
+==================================================  =====  =========  ========
+Endpoint                                            Flow   Model off  Sign-off
+==================================================  =====  =========  ========
+``u_solver.u_normalize.s2_im[17]$_DFFE_PP_/D``      28.39      71.08     71.10
+``u_solver.u_normalize.s1_im[17]$_DFFE_PP_/D``      31.24      56.05     56.04
+``u_solver.u_normalize.s1_im[16]$_DFFE_PP_/D``      33.83      57.95     57.95
+``u_fir.re_b_high[2][21]$_DFF_P_/D``                33.20      42.60     42.66
+``u_fft.u_butterfly.imag_imag_high[23]$_DFF_P_/D``  29.72      32.54     32.53
+==================================================  =====  =========  ========
+
+With the model off, the setup table holds the sign-off's 20 worst endpoints alone, and every row agrees with the
+sign-off within 0.12 ps. The model explains the five gaps. On the solver's three endpoints both sides time the
+same path, and the model's added delay is the whole gap. On the other two, the model slows one path enough that
+the flow reports it, while the sign-off reports another path to the same endpoint.
+
+The largest gap, +42.71 ps at ``s2_im[17]``, sits in four carry cells of the adder that forms
+``s2_im = s2_im_scaled + hold_s2_im`` in the normalizer. The path starts at ``s2_im_scaled[0]`` and runs up the
+carry chain. From the flow's report (digits 2)::
+
+     2    1.55   19.81   52.88  797.09 v u_solver.u_normalize._3487_/Y (MAJx2_ASAP7_75t_L)
+     1    1.48   20.58   44.92  842.05 v u_solver.u_normalize._3489_/Y (MAJx2_ASAP7_75t_L)
+     1    1.81   96.41   49.62  891.76 ^ u_solver.u_normalize._3493_/CON (FAx1_ASAP7_75t_L)
+     2    1.52   59.30   46.49  938.36 v u_solver.u_normalize._3494_/CON (FAx1_ASAP7_75t_L)
+                               1028.07   data arrival time
+
+From the scratch session with the model off::
+
+     2    1.55   19.81   43.21  787.42 v u_solver.u_normalize._3487_/Y (MAJx2_ASAP7_75t_L)
+     1    1.48   20.58   34.45  821.91 v u_solver.u_normalize._3489_/Y (MAJx2_ASAP7_75t_L)
+     1    1.81   96.41   38.24  860.24 ^ u_solver.u_normalize._3493_/CON (FAx1_ASAP7_75t_L)
+     2    1.52   57.21   36.01  896.36 v u_solver.u_normalize._3494_/CON (FAx1_ASAP7_75t_L)
+                                985.37   data arrival time
+
+Point by point, in ps, with the figure of the model off minus the flow's:
+
+===============================================  =======  =========  ==========
+Point                                            Flow     Model off  Difference
+===============================================  =======  =========  ==========
+launch clock at ``s2_im_scaled[0]`` CLK           217.59     217.59        0.00
+clock to output and 13 gates to ``_3465_/CON``    526.52     526.52        0.00
+wire and MAJx2 ``_3487_`` A to Y                   52.98      43.31       -9.67
+wire and MAJx2 ``_3489_`` A to Y                   44.96      34.49      -10.47
+wire and FAx1 ``_3493_`` CI to CON                 49.71      38.33      -11.38
+wire and FAx1 ``_3494_`` A to CON                  46.60      36.12      -10.48
+``_3495_`` and ``_3497_`` with their wires         65.67      64.98       -0.69
+``_3503_`` and the wires to D                      24.05      24.05        0.00
+data arrival                                     1028.07     985.37      -42.70
+data required                                    1056.45    1056.45        0.00
+slack                                              28.39      71.08      +42.69
+===============================================  =======  =========  ==========
+
+The clock paths, the 27.38 ps of pessimism removal and the setup time of 15.50 ps are the same in both. The hold
+term ``hold_s2_im`` is 4 bits wide and signed, so its sign bit ``hold_s2_im[3]`` (net
+``u_solver.u_normalize._0055_``, and its inverse ``_0235_`` from the INVx2 ``_1935_``) drives one input of the
+carry cells in the upper bits. At each of the four cells the model pairs the path's input with that sign bit,
+because the carry arriving on the path comes from a cell that the sign bit also drives. At ``_3487_`` the carry
+on A comes from ``_3465_``, whose CI is ``_0235_``, and C is ``_0055_``. At ``_3489_`` A comes from ``_3487_``
+and C is ``_0055_``. At ``_3493_`` CI comes from ``_3489_`` and A is ``_0055_``. At ``_3494_`` A comes from
+``_3493_`` and CI is ``_0235_``. The scratch session confirmed the pairing by moving one pin at a time to an
+unrelated net. Moving the sign bit's pin removed the extra delay at each of the four cells (and at the two of
+``s1_im`` below), as did moving it on the cell before at ``_3487_`` and ``_3494_``, while moving B of ``_3487_``
+did not. For ``_3487_``, with A falling at 54.2 ps and 1.54 fF on Y, the table gives 41.16 ps and the model adds
+9.21 ps, so the flow's arc is (41.16 + 9.21) x 1.05 = 52.88 ps after the late derate, against 41.16 x 1.05 =
+43.21 ps. The model adds 9.98 ps to 32.81 ps at ``_3489_``, 10.84 ps to 36.42 ps at ``_3493_`` and 9.99 ps to
+34.29 ps at ``_3494_``. That is 42.01 ps after the derate, and the slower edge out of ``_3494_`` costs 0.69 ps
+more in ``_3495_`` and ``_3497_``.
+
+Unlike the shared net of release 1.3, these two inputs never switch together. The sign bit's latest arrival at
+the four cells is 337 to 402 ps, and the carries on the path arrive 407 to 505 ps later (744 to 892 ps), so the
+added delay is pessimism alone.
+
+``s1_im[17]`` (+24.80 ps) and ``s1_im[16]`` (+24.12 ps) end in the same adder for ``s1_im``, whose sign bit is
+``hold_s1_im[3]`` (net ``_0076_``, inverse ``_0243_`` from the INVx2 ``_1943_``). Two carry cells take the gap.
+On ``s1_im[17]``, whose path starts at ``hold_s1_im[3]`` itself, the FAx1 ``_3454_`` (A to CON, paired with CI on
+``_0243_``) reads (44.61 + 9.13) x 1.05 = 56.43 ps against 46.84 ps. The FAx1 ``_3490_`` (CI to CON, paired with
+A on ``_0076_``) reads 53.72 ps against 38.83 ps, of which 14.35 ps is the model's 13.67 ps and 0.54 ps the
+slower edge from ``_3454_``. The MAJx2 ``_3492_`` adds 0.33 ps for its slower input edge, so the total is 24.81
+ps. On ``s1_im[16]``, from ``s1_im_scaled[0]``, the same two cells switch the other way and read 10.34 ps and
+13.77 ps more (24.11 ps). Here too the two inputs never move together. On ``s1_im[17]`` the sign bit reaches
+``_3454_`` at 404 ps and ``_3490_`` at 351 ps, and the path's carry reaches them at 841 and 898 ps.
+
+``u_fir.re_b_high[2][21]`` (+9.46 ps) has a shared net as on release 1.3. The flow's path runs from
+``coefficient_q_re[2][9]`` through the AO22x1 ``_20383_`` and the AO22x2 ``_20408_`` into the OA332x1 ``_22749_``
+at A1. ``_20408_`` drives A1, B1 and C1 of ``_22749_`` (net ``u_fir._09240_``), and the model adds 8.85 ps to the
+table's 51.14 ps there, so the arc reads 62.99 ps against 53.70 ps (9.29 ps). Moving B1 and C1 to an unrelated
+net removed the extra delay, and moving A2 did not. The OA33x2 ``_20404_`` on the same path has A2 and A3 on one
+net (``u_fir._09216_``) and leaves a slower edge that costs 0.13 ps in ``_20407_``, and the slower edge out of
+``_22749_`` costs 0.25 ps in the FAx1 ``_23507_``. That path reads 33.20 ps with the model and 42.88 ps without
+it. The sign-off's path has the same startpoint but runs through the AO222x2 ``_20301_`` and enters ``_22749_``
+at B2. It reads 42.14 ps with the model and 42.60 ps without, 0.28 ps under the flow's path, so the sign-off
+reports it. The gap is 9.67 ps on the flow's path less those 0.28 ps, and 0.06 ps between the scratch session and
+the sign-off.
+
+``u_fft.u_butterfly.imag_imag_high[23]`` (+2.81 ps) is the same case at a smaller scale. The flow's path starts
+at ``butterfly_v[25]`` and enters the OA331x1 ``_6026_`` at A3, whose A2 is on the same net
+(``u_fft.u_butterfly._2702_``, driven by the OR2x2 ``_6012_``). The model adds 4.13 ps to the table's 42.65 ps,
+so the arc reads 49.12 ps against 44.78 ps, and the slower edge costs 0.16 ps in the AO21x1 ``_6605_``. Moving A2
+to an unrelated net removed the extra delay, and moving A1 did not. That path reads 29.72 ps with the model and
+34.21 ps without it. The sign-off's path starts at ``butterfly_v[24]``, enters ``_6026_`` at B3 and reads 32.54
+ps without the model (32.38 ps with it), so without the model it is the worst, and the gap is 4.49 ps on the
+flow's path less the 1.67 ps between the two paths.
+
+Beyond the tables, with the model on, 1,034 setup endpoints differ by more than 2 ps (1,032 with the flow lower,
+by up to 42.9 ps, at 25.7 ps or more of flow slack) and 1,699 functional hold endpoints at FF (all with the flow
+lower, by up to 16.9 ps, at 21.7 ps or more). With the model off, 57 setup and 56 hold endpoints remain. Two of
+their groups are ones that release 1.3 left untraced, and two are new. They are the corrected output ports (33,
++22.1 to +27.7 ps in setup at 276 ps or more, +12.3 to +16.9 ps in hold at 31 ps or more), the APB outputs
+``prdata``, ``pready`` and ``irq`` (about +5 ps in setup at 5.5 ns or more, about +3.3 ps in hold at 56 ps or
+more), the solver's clock gate enable (+2.4 ps in hold at 174 ps), and two SRAM chip enables (``u_spec_ref0`` and
+``u_spec_obs0``), where the flow reads 10.8 and 6.9 ps more setup slack at 490 ps or more. Among all endpoints
+within 40 ps of failing, the flow reads no more setup slack than the sign-off (32 endpoints) and at most 1.24 ps
+more hold slack at FF (13,702 endpoints), so the repair's margins of 2 ps still cover the difference in the
+direction that matters.
+
+Commands
+~~~~~~~~
+
+The target ran on the working build, after the layout and its sign-off (``LAYOUT`` defaults to ``compact`` with
+``GRADE=compact``, and the sign-off folder to the layout's own)::
+
+  make GRADE=compact timing-correlation
+
+The tables are in ``build/reports_compact/timing_correlation.txt`` and the flow's reports in
+``build/reports_compact/correlation/``. ``timing-correlation-fails`` was not run again for this record. The logs
+of the four bad inputs in ``build/reports_compact/correlation/bad/`` each end with the expected error.
+
+What was not run or traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for release 1.3, setup at FF, hold at SS, the TT corner and shift-mode setup were not compared, and no run was
+made in a clean clone. The sign-off's side of the five paths rests on the scratch session, checked only against
+the sign-off's slack and startpoint, since the sign-off's reports hold no path to these endpoints. The scratch
+sessions that turned the model off, read the arcs and moved pins are not part of the project, and the flow's
+timing is unchanged. The groups of endpoints that remain apart with the model off were not traced further.
+
+The model is a weakness of the flow's timing on adders with a sign-extended operand. There it charges up to 42.7
+ps for two inputs that settle 400 ps or more apart, so such a path can read far worse in the flow than at
+sign-off. The worst of them still has 28.4 ps in the flow.
