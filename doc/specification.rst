@@ -746,14 +746,14 @@ synthesis to GDS, and every other target of this specification holds. The RTL is
 Outline
 ~~~~~~~
 
-Synthesis of revision 0x03 at 889 ps (``make GRADE=compact synth``) gives 50,074 cells, 8,746 of them
-registers. Its area report gives 6,861 um2 of standard cells, and the LEF areas of the netlist's cells sum to
+Synthesis of revision 0x03 at 889 ps (``make GRADE=compact synth``) gives 49,862 cells, 8,746 of them
+registers. Its area report gives 6,847 um2 of standard cells, and the LEF areas of the netlist's cells sum to
 7,071 um2, the count that the project's reports use. With the 10,629 um2 of the macros, 64% and 1.5:1 ask
-for a core of 134.98 x 202.47 um by the first figure and 135.8 x 203.7 um by the second. A core of exactly
+for a core of 134.92 x 202.38 um by the first figure and 135.8 x 203.7 um by the second. A core of exactly
 1.5:1 has a multiple of ten sites (0.054 um) by three tenths as many rows (0.27 um), and the largest one whose
 die stays within 28,900 um2 is 2,500 sites by 750 rows, 135.0 x 202.5 um (27,338 um2). With the 2.16 um
 margin on each side the die is 139.32 x 206.82 um, 28,814 um2, which is 5,606 um2 (16.3%) less than release
-1.1's 34,420 um2. The netlist fills that core to 64.0% by the area report and 64.7% by the LEF areas. The
+1.1's 34,420 um2. The netlist fills that core to 63.9% by the area report and 64.7% by the LEF areas. The
 long side runs north-south, as before.
 
 Release 1.4 replaces the 54% start and the 34,420 um2 outline of section Floorplan by this start and a die
@@ -780,8 +780,8 @@ accumulator reads them and read-modify-writes ``corr_pow`` and ``corr_ref``. The
 writes ``weight``, and tap extraction loads the FIR's shadow taps from spectra RAM B (``spec_obs1`` and
 ``spec_ref1``, where the inverse transform leaves them) during the load phase. The
 stream path runs from the observation pins on the west edge through the FIR to the corrected output on the
-east edge. The synthesized cells by unit are 1,883 um2 for the solver, 1,789 for the FIR, 1,216 for the
-accumulator, 788 for the FFT, 278 for capture, 148 for the register file, 84 for the sequencer, 435 for the
+east edge. The synthesized cells by unit are 1,882 um2 for the solver, 1,785 for the FIR, 1,214 for the
+accumulator, 783 for the FFT, 277 for capture, 148 for the register file, 84 for the sequencer, 436 for the
 eight capture wrappers, 124 for the four spectra wrappers, 204 for the two correlation wrappers and 56 for the
 weight wrapper (liberty areas of the netlist's cells, by the first level of their names). Scan, spares, the
 clock tree and repair added 17% to release 1.1's cells.
@@ -831,11 +831,11 @@ solver channel, under ``weight``    4,530       solver, register file, weight wr
 accumulator channel                 2,962       accumulator, correlation wrappers             about 56%
 ==================================  ==========  ============================================  ==========
 
-The band is 135 um by 32.5 um for the FIR's 1,789 um2 (41% before scan and repair). Its samples run west to
+The band is 135 um by 32.5 um for the FIR's 1,785 um2 (41% before scan and repair). Its samples run west to
 east along it, and each delay-line register fans out to the tap multipliers of its own position and the next,
 which lie within a few rows of it, so the delay-line nets stay short although the band is only 120 rows
 high. The accumulator keeps its own 37 um channel between the two RAMs that it read-modify-writes, instead of
-the band that it took in release 1.1, and the FFT's channel of 25 um holds its 788 um2 at about 55%. Spectra
+the band that it took in release 1.1, and the FFT's channel of 25 um holds its 783 um2 at about 55%. Spectra
 RAM B stands next to the band in each stack, 44 um nearer the accumulator and the FIR than RAM A.
 
 The risk region is the band. It holds the densest unit, and every route between the tiers crosses it: the
