@@ -14,9 +14,9 @@ Changes in release 1.4
 
 Release 1.4 is the compact derivative of revision 0x03: the function, register map and ID of release 1.3 at
 889 ps, implemented anew in a die of 28,814 um2 instead of 34,420 um2 (*TEABERRY-ORX specification*, section
-Compact derivative). Its figures come from the working build of commit ``aea8bd1``, whose views ``make
-GRADE=compact handoff handoff-fails`` built and checked into the build folder's ``handoff_compact/``, with the
-same file names as the other releases.
+Compact derivative). It is signed off. Its figures come from the clean-clone build of commit ``0839a72``, whose
+views ``make GRADE=compact handoff handoff-fails`` built and checked into the build folder's
+``handoff_compact/``, with the same file names as the other releases.
 
 What you must change:
 

@@ -4,13 +4,51 @@ TEABERRY-ORX releases
 TEABERRY-ORX is one design in five releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
 revision 0x02, is a functional ECO on release 1.0's routed database. Release 1.2 is the 1.2288 GHz speed grade
 of release 1.1, and release 1.3, revision 0x03, is a metal-only ECO on release 1.2. Release 1.4 is the compact
-derivative of revision 0x03 at 889 ps. Releases 1.0 and 1.1 are signed off, releases 1.2 and 1.3 are not, and
-release 1.4 is being implemented. The README sets the targets of every release side by side.
+derivative of revision 0x03 at 889 ps. Releases 1.0, 1.1 and 1.4 are signed off, and releases 1.2 and 1.3
+are not. The README sets the targets of every release side by side.
 
 Release 1.4, the compact derivative
 -----------------------------------
 
-.. release 1.4 text follows the sign-off run
+Release 1.4 is revision 0x03, the function, register map and ID of release 1.3, at the requirements' 889 ps
+in a die of 139.32 by 206.82 um, 28,814 um2 against release 1.1's 34,420 um2. Every unit and all 15 SRAMs keep
+their full size. It is built from synthesis to GDS by ``make GRADE=compact eco`` in ``build/compact/``, from
+release 1.3's RTL (``make GRADE=compact compact-source-check`` compares the copy with release 1.3's) and the
+locked bench with the patches of releases 1.1 and 1.3 and one of its own in ``compact/``, which adds checks
+for the survivors of extra mutant draws (``runs/compact_mutants.rst``). The plan is the specification's
+section Compact derivative, reviewed as design review cases 31 to 39 before the first placement.
+
+Release 1.1's tiers are as tall as their two stacked SRAMs, so in a 202.5 um core they would leave a stream
+band of 30.5 um for what filled a 49.7 um band at 46%. The derivative's floorplan moves both observation
+capture stacks into the north tier, so that the south tier is only as tall as the correlation RAMs and the
+band is 32.5 um, gives the accumulator its own channel between the two RAMs that it read-modify-writes, puts
+spectra RAM B next to the band, and sets the M8 and M9 mesh at 6.0 um a net for the higher power density. The
+first placement of that plan met every target, so no other floorplan was placed; its runs, the one global-route
+change that was taken back and the strap spacing that the first detailed route showed are in
+``runs/compact.rst``.
+
+Its figures come from a clean clone of commit ``0839a72`` that ran ``make signoff RECORD=1`` with an empty
+build folder over all five releases, then ``signoff run --release`` on release 1.4 and ``make GRADE=compact
+handoff handoff-fails`` on the same build (``runs/release_1_4.rst``). Release 1.4 is signed off: its verdict is
+SIGNOFF PASS with nothing open, in functional and shift modes at SS, TT and FF, and its release run passes.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.1         Release 1.4
+=====================================  ==================  ==================
+die area                               34,419.9 um2        28,814 um2
+standard-cell area (sign-off)          8,343.0 um2         8,348.6 um2
+utilization at start, final            54%, 58.4%          64.7%, 69.9%
+setup slack at SS                      +21.9 ps            +23.3 ps
+hold slack at FF                       +4.3 ps             +3.0 ps
+insertion delay, skew at SS            226.1, 18.8 ps      236.6, 25.7 ps
+hold buffers, SLVT share               4.57%, 9.76%        4.39%, 3.54%
+static IR drop, VDD and VSS            1.46%, 1.40%        1.10%, 0.82%
+power at the workload (SS)             104.9 mW            104.8 mW
+wire length                            367,894 um          338,670 um
+=====================================  ==================  ==================
+
+The derivative's chains are its own (1,247 flops on chains 0 to 6 and 84 on chain 7, with 67 spare groups of
+603 cells), and the integration notes give what the chip must change for it.
 
 Release 1.3, revision 0x03 as a metal-only ECO: not signed off
 --------------------------------------------------------------

@@ -27,7 +27,15 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``speed_grade.rst``           clean clone     +19.4     0.0       +3.0       1         0      8,587
 ``metal_eco.rst``             ECO             +7.8      0.0       +3.0       n/a       0      8,587
 ``metal_eco.rst``             sign-off        +18.0     0.0       +3.0       n/a       0      8,587
-``release_1_3.rst``           clean clone     +18.0    0.0       +3.0      n/a       0      8,587
+``release_1_3.rst``           clean clone     +18.0     0.0       +3.0       n/a       0      8,587
+``compact.rst``               placement       -16.9     -16.9     +3.3       n/a       n/a    7,969
+``compact.rst``               placement       +27.9     0.0       +3.5       n/a       n/a    7,920
+``compact.rst``               global route    met       0.0       n/a        2         n/a    n/a
+``compact.rst``               global route    met       0.0       n/a        10        n/a    n/a
+``compact.rst``               detailed route  n/a       n/a       n/a        2         123    n/a
+``compact.rst``               final layout    +23.2     0.0       +3.0       1         0      8,349
+``compact.rst``               sign-off        +23.3     0.0       +3.0       1         0      8,349
+``release_1_4.rst``           clean clone     +23.3     0.0       +3.0       1         0      8,349
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -50,3 +58,10 @@ constraints (``build/metal_eco/reports``). The incremental global route reports 
 reads the worst path, the read of ``ID``, about 10 ps more pessimistically than sign-off (``metal_eco.rst``).
 The first two rows are the working build of commit ``66ad0b2``, the clean-clone row the ``make signoff`` of
 commit ``66ad0b2``.
+The compact derivative's rows are at 889 ps, runs A1, A2, A3, A2 and A4 of ``compact.rst`` in that order. The
+global-route overflow counts gcell edges over their adjusted capacity, with free tracks left on each; run A3
+held tracks back under a macro and was taken back. A2's detailed route left its 123 markers on the M8 and M9
+power straps alone, which A4 spaced out. The first four rows are the working build of commits ``a00919c`` to
+``97ef124``, the next two that of ``aea8bd1``, and the clean-clone row the ``make signoff`` of commit
+``0839a72`` (``release_1_4.rst``).
+

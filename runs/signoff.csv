@@ -16,6 +16,23 @@ teaberry_orx,setup_slack_ns,0.021894
 teaberry_orx,synth_cells,50167
 teaberry_orx,timed_endpoints,37337
 teaberry_orx,wire_length_um,366866
+teaberry_orx-compact,bench_stream_latency_cycles,8
+teaberry_orx-compact,bench_stream_rate_pct,100
+teaberry_orx-compact,bench_update_cycles,25769
+teaberry_orx-compact,bench_update_register_cycles,25755
+teaberry_orx-compact,cell_area_um2,8348.57
+teaberry_orx-compact,core_area_um2,27337.5
+teaberry_orx-compact,die_area_um2,28814.2
+teaberry_orx-compact,excepted_endpoints,3280
+teaberry_orx-compact,exceptions,17
+teaberry_orx-compact,hold_slack_ns,0.003028
+teaberry_orx-compact,max_delays_ns,4.889
+teaberry_orx-compact,period_ns,0.889
+teaberry_orx-compact,power_mw,104.84
+teaberry_orx-compact,setup_slack_ns,0.023291
+teaberry_orx-compact,synth_cells,49847
+teaberry_orx-compact,timed_endpoints,37491
+teaberry_orx-compact,wire_length_um,338666
 teaberry_orx-eco,bench_stream_latency_cycles,8
 teaberry_orx-eco,bench_stream_rate_pct,100
 teaberry_orx-eco,bench_update_cycles,25769
