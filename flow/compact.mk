@@ -37,6 +37,24 @@ compact-source-check-fails: $(COMPACT_SOURCE)/design.json
 	  echo "compact-source-check-fails: a changed copy compared equal"; exit 1; fi
 	echo "compact-source-check-fails: the changed copy differs, as it must"
 
+# Expected words of the bench's built solver cases against the reference model
+COMPACT_CASES_DIR = $(COMPACT_DIR)/cases
+COMPACT_BENCH_PATCH = compact/tb.patch
+.PHONY: compact-cases-check compact-cases-check-fails
+compact-cases-check:
+	mkdir -p $(COMPACT_CASES_DIR)
+	$(PYTHON) model/gen_compact_cases.py > $(COMPACT_CASES_DIR)/model.txt
+	$(PYTHON) scripts/check_compact_cases.py $(COMPACT_BENCH_PATCH) $(COMPACT_CASES_DIR)/model.txt
+
+# The comparison must fail on a copy of the patch with one expected tap changed
+compact-cases-check-fails: compact-cases-check
+	mkdir -p $(COMPACT_CASES_DIR)/bad
+	grep -q "32'h818, 0, 0, 32'hFF30, 0);" $(COMPACT_BENCH_PATCH)
+	sed "s/32'h818, 0, 0, 32'hFF30, 0);/32'h818, 0, 0, 32'hFF31, 0);/" $(COMPACT_BENCH_PATCH) > $(COMPACT_CASES_DIR)/bad/tb.patch
+	if $(PYTHON) scripts/check_compact_cases.py $(COMPACT_CASES_DIR)/bad/tb.patch $(COMPACT_CASES_DIR)/model.txt; then \
+	  echo "compact-cases-check-fails: a changed tap compared equal"; exit 1; fi
+	echo "compact-cases-check-fails: the changed tap differs, as it must"
+
 # Scripts of the derivative's floorplan, pins, power grid and spare cells, written for its outline
 COMPACT_FLOW_SCRIPTS = flow/compact/macros.tcl flow/compact/pins.tcl flow/compact/pdn.tcl flow/compact/spare_cells.tcl \
   flow/compact/plan.tcl
@@ -73,4 +91,37 @@ compact-power-check: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call compact_bump_sources,$<,$(REPORT_DIR)/$(TOP)_compact.power.toml) > /dev/null
 	@if cmp -s $(REPORT_DIR)/$(TOP)_compact.power.toml $(COMPACT_POWER); then echo "compact-power-check: $(COMPACT_POWER) equals the rebuilt floorplan's"; \
 	else echo "compact-power-check: $(COMPACT_POWER) differs from the rebuilt floorplan's"; exit 1; fi
+endif
+
+# Placed density by region of the compact plan
+# The placement stage's reports/density.txt keeps release 1.1's regions. Grades on the compact floorplan get the
+# plan's regions here instead, and a further grade on that floorplan adds its name to PLAN_REGION_GRADES.
+PLAN_REGION_GRADES = compact
+PLAN_TCL = flow/compact/plan.tcl
+PLAN_REGION_DIR = $(STAGE_ROOT)/place_regions
+place_regions = STAGE_DB=$(1) PLAN_TCL=$(2) STAGE_REPORT=$(3) \
+  $(call run_layout_script,$(PROJECT)/flow/density_plan.tcl,$(4))
+.PHONY: place-regions place-regions-fails
+ifneq ($(filter $(GRADE),$(PLAN_REGION_GRADES)),)
+place-regions: $(PLACE_DIR)/reports/density_plan.txt
+	@cat $<
+$(PLACE_DIR)/density_plan.sha256: FORCE
+	@test -f $(PLACE_DIR)/results/3_place.odb || { echo "place-regions: no placed database $(PLACE_DIR)/results/3_place.odb"; exit 1; }
+	@$(STAMP) $@ $(PLACE_DIR)/results/3_place.odb $(PLAN_TCL) flow/density_plan.tcl tools/flow.mk
+$(PLACE_DIR)/reports/density_plan.txt: $(PLACE_DIR)/density_plan.sha256
+	mkdir -p $(PLAN_REGION_DIR)
+	$(call place_regions,$(PLACE_DIR)/results/3_place.odb,$(PROJECT)/$(PLAN_TCL),$@,$(PLAN_REGION_DIR)/density_plan.log)
+
+# The report must fail on a plan whose column names no macro of the design
+place-regions-fails:
+	@test -f $(PLACE_DIR)/results/3_place.odb || { echo "place-regions-fails: no placed database $(PLACE_DIR)/results/3_place.odb"; exit 1; }
+	mkdir -p $(PLAN_REGION_DIR)/bad
+	grep -q '{column {u_corr_ref} MY}' $(PLAN_TCL)
+	sed 's/{column {u_corr_ref} MY}/{column {u_corr_missing} MY}/' $(PLAN_TCL) > $(PLAN_REGION_DIR)/bad/plan.tcl
+	if $(call place_regions,$(PLACE_DIR)/results/3_place.odb,$(PLAN_REGION_DIR)/bad/plan.tcl,$(PLAN_REGION_DIR)/bad/density_plan.txt,$(PLAN_REGION_DIR)/bad/density_plan.log); then \
+	  echo "place-regions-fails: the report passed a plan with a missing macro"; exit 1; \
+	else echo "place-regions-fails: the report failed on a plan with a missing macro, as it must"; fi
+else
+place-regions place-regions-fails:
+	@echo "$@: the compact plan's regions apply to GRADE=$(PLAN_REGION_GRADES) only, not $(GRADE)"; exit 1
 endif

@@ -206,7 +206,9 @@ Weaknesses and what was not checked
   a tap. Seed 5046 changes two taps by one LSB. The case checks the exact taps of the specification's divider,
   but it reaches that mutant by choice of input, and a reciprocal error on other mantissas may still pass it.
 - The new cases' expected values come from the reference model, as do the case files in ``tests/cases``, and
-  ``model/gen_compact_cases.py`` prints them. No CI step compares its output with the patch.
+  ``model/gen_compact_cases.py`` prints them. ``make compact-cases-check``, a step of the derivative's lane in
+  CI, compares its output with the values in the patch. It does not compare the cases' LAMBDA, seed or stream
+  rule, which the script and the patch each hold.
 - The arguments for the 24 survivors were made by reading the RTL and backed by the trace comparison. No formal
   proof was run for them, and the trace comparison covers only the bench's stimuli.
 - Low bits of LAMBDA other than 3 and 7 still have no update that tells them apart. ``lambda_136`` sees only
