@@ -239,3 +239,85 @@ Case   Failing case                                      Severity  Fix          
        of the accumulator channel, are about 221 um
        away.
 =====  ================================================  ========  ===============================================  =============================================
+
+Low-power build
+---------------
+
+The plan of release 1.5 (the clock gates in front of the 15 SRAMs) was read in the same way before the RTL
+change, from the requirements, the specification, the RAM wrappers, the clock tree scripts and the figures of
+release 1.4's sign-off. Cases 40 to 46 are its findings.
+
+=====  ================================================  ========  ===============================================  =============================================
+Case   Failing case                                      Severity  Fix                                              Test or run
+=====  ================================================  ========  ===============================================  =============================================
+40     Section Clocks, resets and modes still says that  minor     Limit the rule in section Clocks, resets and     four-state reset simulation of release 1.5's
+       every functional clock-gate enable includes the             modes to gates with flops behind them, and name  final netlist, gatesim from random starts and
+       synchronized reset, so that each gate is open in            the RAM gates as the exception with the reason.  all ones, bench ``core_reset``
+       every reset cycle (the fix of case 3). The 15               Say that a macro can take the access already
+       RAM gates take ``macro_ce`` alone, and section              registered when reset first acts.
+       Low-power build quotes the rule as covering only
+       gates in front of flops. Its claim that the
+       macros see no edge in reset is also wrong at the
+       first reset edge: ``ce_q`` still holds the last
+       request there, so a correlation RAM in mid-pass
+       takes one more access, as in release 1.4.
+41     Section Modes says every gate has its test        minor     State in section Modes and in the integration    signoff timing in shift (check_setup clean,
+       enable on ``scan_en``, and the integration notes            notes that the 15 RAM gates stay closed in       SRAM pins without a clock), scan shift
+       (Scan test) say ``scan_en`` opens every clock               shift, and that shift mode therefore times no    simulation through every chain
+       gate in shift. The RAM gates have SE tied low               SRAM pin and the shift clock figures leave the
+       and stay closed. With ``scan_en`` at 1 by case              SRAM clock pins out.
+       analysis, OpenSTA carries the constant through
+       the gate: on a netlist of one ICGx1_ASAP7_75t_R
+       and one fakeram_256x64, ``u_macro/addr_in[0]``
+       has no path and ``rd_out`` is unclocked, but is
+       timed with ``scan_en`` at 0. So in shift no
+       macro pin is timed, where release 1.4 timed all
+       of them.
+42     The section calls release 1.5 a drop-in           moderate  State that release 1.5's chains are its own      scan shift simulation through every chain of
+       replacement for release 1.4, but its layout is              (same ports, clocks and polarity, lengths and    release 1.5's final netlist, with the traced
+       synthesized, placed and stitched again, so the              order from its stitch) and that release 1.4's    lengths written to the integration notes
+       chains take a new order by location. The                    patterns do not apply. Add release 1.5 to the
+       interface says release 1.4's own stitch made                interface and the integration notes with its
+       release 1.3's scan patterns useless, and nothing            chain lengths.
+       says the same of release 1.5: a test program for
+       release 1.4 would fail on it while the section
+       promises a drop-in part.
+43     Figures that their sources contradict. ICGx1      minor     Give 220 ps at TT and 385 ps at SS for ICGx1,    clock report at SS and FF (gate rows, gate to
+       (RVT) into 25 fF at TT is given about 80 ps of              the ICGx8DC's area and pin load, and 88,582      SRAM delay), signoff clock-pin slew at TT,
+       slew; its Liberty gives 220 ps and 113 ps of                access cycles. The expected power stands: the    signoff power
+       delay at 20 ps in, and 385 ps at SS, above the              gate draws about 4.7 uW against the buffer's
+       fakeram's 227 ps limit (the flow comment repeats            18.1 uW at 15% enable at SS.
+       80 ps). ICGx8DC_SL is called a buffer of about
+       the same size, but it has 0.700 um2 against
+       BUFx12f's 0.262, and its CLK pin loads each
+       branch net with 5.9 fF against 2.3 fF at SS. The
+       access cycles sum to 88,582, not 88,580.
+44     The enable budget says ``ce_q`` and the gate      minor     Budget the enable as 889 ps less 27 ps of        signoff gating setup and hold in func at SS
+       hang on the same net. The flow hangs the gate's             uncertainty, the gate's clock lead,              and FF, clock report listing each gate's CLK
+       CLK on the input net of the leaf buffer nearest             clock-to-output, the NOR of QN and ``scan_en``   arrival against its ``ce_q`` register
+       the macro among all the wrapper's flops, while              (SDFH has no Q) and 70 ps of setup, and hold as
+       ``ce_q`` hangs on a leaf buffer's output, which             clock-to-output plus the lead against the
+       may be another leaf. The gate is clocked one                gate's hold time.
+       leaf buffer (about 26 ps at SS) plus any spread
+       between leaves ahead of ``ce_q``. That helps
+       hold but is missing from the setup budget, as is
+       the ICGx8DC_SL's ENA setup of 70 ps at SS. About
+       600 ps remain.
+45     An edge with chip enable low changes nothing at   minor     A check of the project simulates the             the RAM clock check (``make ram-clock-check``)
+       the ports, so one gate left open (for example               ``workload`` run on the RTL and requires each    on release 1.5's RTL, and its failing copy
+       its enable tied high for ``weight`` in the RTL              macro's clock edges to equal the cycles with     with one gate's enable tied high
+       patch) passes the bench, gatesim and                        its chip enable high, and fails on a copy with
+       equivalence, mutants set it aside, and the clock            one gate open. The section states the rule.
+       report checks only that a gate drives each pin.
+       It costs 3.03 mW less 0.04, which puts the
+       expected 66.4 mW at 69.4 mW, under the 72 mW
+       target. No check shows that each macro is
+       clocked only in its access cycles.
+46     The section cites the project's power recovery    minor     Write the notes as a run record that names the   the run record, with each figure naming its
+       notes twice, for the power by unit and cell                 sign-off run of release 1.4 that it read         run
+       class, the further savings and the FIR's                    (power/instances.tsv by unit and class), or
+       placement. No document of that title is in doc/             take the references out.
+       or runs/ (only the specification contains the
+       phrase), so those figures can't be traced to a
+       run.
+=====  ================================================  ========  ===============================================  =============================================

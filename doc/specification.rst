@@ -344,8 +344,9 @@ reset is never performed.
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asserted asynchronously. Each is synchronized into
 its own domain by an ``orx_sync`` and then used synchronously, because ASAP7's scan flops have no
 asynchronous reset. In ``test_mode`` the port bypasses the synchronizer. Every functional clock-gate enable
-includes its domain's synchronized reset, so each gate is open in every reset cycle and the synchronous reset
-reaches every flop.
+in front of flops includes its domain's synchronized reset, so each such gate is open in every reset cycle and
+the synchronous reset reaches every flop. The RAM clock gates of release 1.5 have no flop behind them and take
+no reset term (section Low-power build).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +377,8 @@ gate that ``test_mode`` enables. In shift the reset bypass makes ``rst_n`` and `
 directly.
 
 Each unit but the FIR has its own clock gate, with its test enable on ``scan_en``. The FIR runs ungated, and
-its shadow set has a gate of its own.
+its shadow set has a gate of its own. In release 1.5 each SRAM also has a clock gate, whose test enable is
+tied low, so it stays closed in shift (section Low-power build).
 
 RTL freeze
 ----------
@@ -893,6 +895,136 @@ chains are release 1.4's own: their lengths and order follow its stitch, their p
 and release 1.3's scan patterns do not apply to it. With 67 spare groups (603 cells) the 8,813 flops stand
 1,247 on each of chains 0 to 6 and 84 on chain 7. The clock inverters (``CKINVDC``) are barred from synthesis and repair, so no
 clock-class cell lies on a data or scan path.
+
+Low-power build
+---------------
+
+Release 1.5 is a drop-in replacement for release 1.4 that draws less power. It has release 1.4's function
+(revision 0x03, ID 0x03), outline, pin positions, power connections, period (889 ps) and every target of
+section Compact derivative, and one target more: at most 72 mW at the sign-off's workload (the bench's
+``workload`` run, SS, 0.63 V, 100 C). The RTL is release 1.4's with the patch of section RAM clock gates, and
+the layout is built again from synthesis in release 1.4's outline. Its scan chains are therefore its own:
+eight chains on the same ports and clocks and with the same polarity, with the lengths and order that its
+stitch gives, so release 1.4's scan patterns do not apply to it. In that one respect an integrator's test
+program changes.
+
+Where release 1.4's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's sign-off reads 104.84 mW. The SRAMs take 92.39 mW of it: the specification's fixed estimate of
+3 mW each (45.0 mW), the Liberty energy of their clock pins (45.40 mW) and their leakage (1.93 mW). Each
+macro's Liberty gives its clock pin 1.345 pJ on each edge, rise and fall, whether or not the macro is
+accessed, and the tree toggles every pin on every one of the workload's 38,618 cycles, so each macro draws
+3.03 mW through its clock pin. Its chip enable is high in only a part of those cycles (from the sign-off's
+activity of each macro's ``ce_in``):
+
+======================  ==========================  ================  ================
+RAMs                    Access cycles each          Share of cycles   Clock pin mW
+======================  ==========================  ================  ================
+cap_ref0 to 3,          768                         2.0%              8 x 3.03
+cap_obs0 to 3
+spec_ref0, spec_obs0    18,432                      47.7%             2 x 3.03
+spec_ref1, spec_obs1    18,179                      47.1%             2 x 3.03
+corr_pow, corr_ref      4,352                       11.3%             2 x 3.03
+weight                  512                         1.3%              3.03
+======================  ==========================  ================  ================
+
+Over all 15 macros, 88,582 of 579,278 macro cycles (15.3%) access a RAM. The rest is the logic: 6.66 mW in
+sequential cells, 2.85 mW in the clock network and 2.94 mW in combinational cells. The 45.0 mW estimate and
+the leakage (1.93 mW in the macros, 0.79 mW in the cells) can't move: the estimate is the specification's
+fixed figure for each instance, which the power configuration adds whatever the macro does, and leakage
+depends on the cells and their threshold voltages, which timing at 889 ps sets. The analysis by unit and by
+cell class is in the run record *Power recovery*, section Release 1.4.
+
+RAM clock gates
+~~~~~~~~~~~~~~~
+
+Each RAM wrapper clocks its macro through a clock gate of its own, ``orx_clock_gate``, whose enable is the
+wrapper's registered chip enable as the macro sees it (``ce_q`` with ``scan_en`` low, the existing
+``macro_ce``). The macro gets an edge in exactly the cycles in which it used to see its chip enable high, and
+in no other; its chip enable, write enable, address and data pins are driven as before. Gating by phase
+ownership (the gate open while the sequencer's phase owns the RAM) was the other choice. It keeps the
+capture RAMs clocked through the whole capture and the spectra RAMs through every forward and accumulate
+phase, and it needs the phase decoded into every wrapper. Gating on the registered chip enable saves every
+idle edge, needs no signal that the wrapper doesn't hold, and leaves the RAM's function unchanged, since an
+edge with chip enable low did nothing.
+
+The gate's latch is open while ``clk`` is low, so the enable must settle before the rising edge at which the
+macro samples its pins. It comes from the wrapper's ``ce_q`` register, launched one cycle earlier, through one
+gate (a NOR of the scan flop's QN and ``scan_en``). The setup budget is 889 ps less 27 ps of uncertainty, the
+lead of the gate's clock over the register's (the gate hangs on the net that drives a leaf buffer, about one
+buffer delay ahead of the leaf, 26 ps at SS, plus any spread between leaves), the register's clock-to-output,
+the NOR and the gate's enable setup (70 ps at SS for ICGx8DC), which leaves about 600 ps. The same lead adds
+to the hold margin, which is the register's clock-to-output against the gate's hold time. Read data is
+unchanged: the macro's output holds while its clock is stopped, and the wrapper's read register loads only in
+the cycle after a read, as before.
+
+The wrappers' gates need no reset term. Section Clocks, resets and modes makes every gate in front of flops
+open in every reset cycle so that the synchronous reset reaches them; a RAM gate has no flop behind it, and
+reset clears ``ce_q`` at its first edge, so the macros see no edge in reset after that one. At the first edge
+of a reset the gate still passes the access that ``ce_q`` already holds, so a RAM in the middle of a pass
+takes that one access, as it did in release 1.4. From an unknown start the gate's output is unknown
+until the first falling edge of ``clk`` after ``ce_q`` is reset, and the macro's output is then unknown too,
+as it is before reset in release 1.4; the read register loads it only after a read.
+
+Scan shift and test mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` the wrapper already holds ``macro_ce`` low, so the gate is closed and the macro's clock stops:
+the macros see no edge while the chains shift, where release 1.4 clocked them with chip enable low. The
+gate's test enable is tied low, since no flop lies behind it, so ``scan_en`` does not open it. With the
+gates closed, shift mode times no SRAM pin, and the shift clock figures leave the SRAM clock pins out. In capture
+(``test_mode`` high, ``scan_en`` low) the gate follows ``ce_q``, which is a scan flop, so a pattern controls
+the macro's clock as it controlled its chip enable.
+
+Clock tree with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate takes the place of the buffer that release 1.4 gave each SRAM clock pin (section Clock tree):
+before the tree is built the flow takes the gates' clock pins off ``clk``, and after it hangs each gate on the
+net that drives the leaf buffer nearest the macro among its wrapper's registers, placed beside the macro's
+clock pin. The macro therefore arrives one gate delay after that net, as it arrived one buffer delay after it
+in release 1.4. The RTL names the kit's smallest gate (ICGx1, RVT), which would drive the 25 fF clock pin with
+a slew of about 220 ps at TT (385 ps at SS), over the sign-off's 60 ps and the macro's own 227 ps limit. The
+flow sizes each RAM gate up to ICGx8DC (SLVT), whose delay into that load (about 20 ps at TT) and slew (about
+25 ps) are close to those of release 1.4's BUFx12f. The gate is larger (0.700 um2 against 0.262 um2) and loads
+its branch net with 5.9 fF against the buffer's 2.3 fF at SS.
+Insertion delay and skew keep their targets (at most 350 ps and 80 ps at SS) over every flop and every SRAM
+clock pin, and the clock report gives the arrival at each SRAM clock pin and at each gate's clock pin at SS
+and FF. Hold between macros and flops is closed at both corners by the flow's repair, as in release 1.4.
+
+Expected power
+~~~~~~~~~~~~~~
+
+================================================  ===========  ===========
+Group                                             Release 1.4  Expected
+================================================  ===========  ===========
+SRAMs, the specification's estimate (15 x 3 mW)   45.00        45.00
+SRAMs, clock pins                                 45.40        6.94
+SRAMs, leakage                                    1.93         1.93
+sequential cells                                  6.66         6.7
+clock network, the 15 gates included              2.85         2.9
+combinational cells                               2.94         2.9
+other SRAM pins                                   0.06         0.06
+total                                             104.84       about 66.4
+================================================  ===========  ===========
+
+The clock pins' figure is 45.40 mW times the share of access cycles (15.3%). The gates replace buffers of the
+same drive, and a gate draws less than the buffer it replaces (about 4.7 uW against 18.1 uW at SS and a 15%
+enable), so the clock network stays near 2.9 mW; each gate's latch toggles with ``clk`` whether or not it is
+open. The rest of the logic is release 1.4's, built again, so its figures are expected within a few
+percent of release 1.4's. The target is met with about 5.6 mW to spare by the RAM gates alone.
+
+Further savings that the analysis names but this release does not take, since the RAM gates meet the target
+alone: gates on the flops that run on the free clock (4,007 flops, 5.21 mW, of which the FIR's 1,604 take 2.28
+mW and the RAM wrappers' 2,101 registers 2.57 mW), and the hold buffers on scan links, which toggle in ``func``
+with the data of the flops they follow but take only 0.03 mW. Half of the FIR lies in the solver channel, and
+a region that held it in the stream band would save about 0.04 mW of wire, so the floorplan keeps release
+1.4's. The run record *Power recovery* gives these figures.
+
+An edge with chip enable low changes nothing at the ports, so no port-level test shows a gate that opens
+too often. The project's RAM clock check simulates the bench's ``workload`` run on the RTL, counts each
+macro's clock edges and requires them to equal the cycles in which its chip enable is high.
 
 Formal properties
 -----------------
