@@ -43,6 +43,14 @@ COMPACT_SOURCE := $(COMPACT_DIR)/source
 COMPACT_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(COMPACT_SOURCE)))
 STAGE_ROOT_compact = $(COMPACT_DIR)
 STAGE_DESIGN_JSON_compact = $(COMPACT_SOURCE)/design.json
+# GRADE=lowpower builds release 1.5, the low-power build of revision 0x03 in release 1.4's outline, in a folder
+# of its own, from the sources in LOWPOWER_SOURCE (flow/lowpower.mk) and with the settings of
+# flow/grade_lowpower.mk on top of release 1.4's.
+LOWPOWER_DIR := $(BUILD)/lowpower
+LOWPOWER_SOURCE := $(LOWPOWER_DIR)/source
+LOWPOWER_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(LOWPOWER_SOURCE)))
+STAGE_ROOT_lowpower = $(LOWPOWER_DIR)
+STAGE_DESIGN_JSON_lowpower = $(LOWPOWER_SOURCE)/design.json
 ifeq ($(GRADE),fast)
 RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
 export CORE_PERIOD = $(GRADE_PERIOD)
@@ -50,16 +58,19 @@ export FLOW_GRADE = fast
 else ifeq ($(GRADE),compact)
 RTL_FILES := $(addprefix $(COMPACT_SOURCE_REL)/,$(call design_field,files))
 export FLOW_GRADE = compact
+else ifeq ($(GRADE),lowpower)
+RTL_FILES := $(addprefix $(LOWPOWER_SOURCE_REL)/,$(call design_field,files))
+export FLOW_GRADE = lowpower
 else ifneq ($(GRADE),release)
-$(error GRADE is release, fast or compact, not $(GRADE))
+$(error GRADE is release, fast, compact or lowpower, not $(GRADE))
 endif
 
 include tools/flow.mk
 include flow/eco.mk
 
-# No clock-class cell on a data or scan path: the derivative bars the clock inverters from synthesis and repair,
-# and its stages are redone when the list changes.
-ifeq ($(GRADE),compact)
+# No clock-class cell on a data or scan path: the derivative and the low-power build bar the clock inverters from
+# synthesis and repair, and their stages are redone when the list changes.
+ifneq ($(filter compact lowpower,$(GRADE)),)
 FLOW_DONT_USE_CELLS += CKINVDC*
 endif
 empty :=
@@ -80,18 +91,20 @@ ECO_DIR = $(STAGE_ROOT)/eco
 # release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
 # 1.1, fast that of the speed grade and metal that of the metal-only ECO of release 1.3, which GRADE=fast builds.
 # Each has its own folders of reports, simulations and views.
-LAYOUT ?= $(if $(filter fast compact,$(GRADE)),$(GRADE),release)
+LAYOUT ?= $(if $(filter fast compact lowpower,$(GRADE)),$(GRADE),release)
 LAYOUT_DIR_release = $(ECO_DIR)
 LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
 LAYOUT_DIR_fast = $(ECO_DIR)
 LAYOUT_DIR_metal = $(METAL_LAYOUT_DIR)
 LAYOUT_DIR_compact = $(ECO_DIR)
+LAYOUT_DIR_lowpower = $(ECO_DIR)
 LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
 layout_suffix_release =
 layout_suffix_eco = _eco
 layout_suffix_fast = _fast
 layout_suffix_metal = _metal
 layout_suffix_compact = _compact
+layout_suffix_lowpower = _lowpower
 LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
 GRID_DIR = $(STAGE_ROOT)/grid
@@ -105,6 +118,7 @@ EARLY_DIR = $(STAGE_ROOT)/signoff_early
 SIGNOFF_CONFIG_release = signoff/$(TOP).toml
 SIGNOFF_CONFIG_fast = signoff/$(TOP)_fast.toml
 SIGNOFF_CONFIG_compact = signoff/$(TOP)_compact.toml
+SIGNOFF_CONFIG_lowpower = signoff/$(TOP)_lowpower.toml
 
 # Inputs of each stage
 # A stage is redone when the content of its inputs changes; its stamp holds their hashes.
@@ -112,10 +126,13 @@ STAMP = scripts/stamp.sh
 FLOW_SETTINGS_release = flow/config.mk
 FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt flow/spare_cells.tcl CORE_PERIOD=$(GRADE_PERIOD)
 FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS) $(DONT_USE_SETTING)
+FLOW_SETTINGS_lowpower = flow/config.mk flow/grade_compact.mk flow/grade_lowpower.mk $(COMPACT_FLOW_SCRIPTS) $(LOWPOWER_FLOW_SCRIPTS) \
+  $(DONT_USE_SETTING)
 FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
 SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS) \
   $(SYNTH_SETTINGS_$(GRADE))
 SYNTH_SETTINGS_compact = $(DONT_USE_SETTING)
+SYNTH_SETTINGS_lowpower = $(DONT_USE_SETTING)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOW_SETTINGS) flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
   flow/pdn.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
 PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/pins.tcl \
@@ -248,6 +265,9 @@ include flow/metal_eco.mk
 # Release 1.4
 include flow/compact.mk
 
+# Release 1.5
+include flow/lowpower.mk
+
 # Timing correlation with the sign-off
 include flow/correlation.mk
 
@@ -307,22 +327,26 @@ $(FECO_REPAIR_DIR)/$(TOP).gds: $(FECO_REPAIR_DIR).sha256
 functional-eco: $(FECO_REPAIR_DIR)/$(TOP).gds
 
 # Clock tree at SS and FF: insertion, skew and the arrival at each SRAM
+# Release 1.5 clocks every SRAM through a gate, and its report fails on a macro without one.
+clock_report_gates_lowpower = STAGE_SRAM_GATES=1
 clock-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
-	$(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
-	$(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
+	$(clock_report_gates_$(LAYOUT)) $(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
+	$(clock_report_gates_$(LAYOUT)) $(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,fast,$(FAST_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
 
 # The report must fail on a layout with one SRAM clocked from the clock port
 clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)/bad_clock
 	$(call make_bad_layout,$(PROJECT)/tests/clock/make_bad.tcl,$(LAYOUT_DIR)/results/6_final.odb,$(REPORT_DIR)/bad_clock/bad.odb)
-	if $(call clock_report,$(REPORT_DIR)/bad_clock,$(REPORT_DIR)/bad_clock/bad.odb,slow,$(SLOW_LIBS)); then \
+	if $(clock_report_gates_$(LAYOUT)) $(call clock_report,$(REPORT_DIR)/bad_clock,$(REPORT_DIR)/bad_clock/bad.odb,slow,$(SLOW_LIBS)); then \
 	  echo "clock-report-fails: the report passed a bad layout"; exit 1; \
 	else echo "clock-report-fails: the report failed on the bad layout, as it must"; fi
+	$(if $(clock_report_gates_$(LAYOUT)),grep -q 'FAIL u_spec_ref1.u_macro/clk is not driven by a clock gate' $(REPORT_DIR)/bad_clock/clock_slow.txt)
 
 # Hold-buffer area, SLVT share, utilization and pin sides
 # The derivative's report also gives the starting utilization, from the synthesized netlist's cells and macros,
 # and fails on any clock-class cell.
+physical_start_lowpower = $(physical_start_compact)
 physical_start_compact = STAGE_START_AREA="$$($(PYTHON) scripts/netlist_area.py $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(SRAM_LEFS))" \
   STAGE_NO_CLOCK_CELLS=1
 physical-report: $(LAYOUT_DIR)/$(TOP).gds
@@ -356,6 +380,7 @@ FECO_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-eco
 GRADE_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast
 METAL_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast-eco
 COMPACT_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-compact
+LOWPOWER_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-lowpower
 OWN_CHECKS = clock-report physical-report scan-shift four-state
 # Checks that stand in for sign-off items listed with 'tool:' in tb/pending
 GRADE_STAND_INS = netlist-bench grade-source-check
@@ -364,6 +389,8 @@ METAL_CHECKS = mask-list metal-chain-order
 METAL_STAND_INS = netlist-bench metal-mutants
 # Checks of release 1.4 beyond the own checks: its floorplan check on the final layout
 COMPACT_CHECKS = check-floorplan-final
+# Checks of release 1.5 beyond the own checks: its floorplan check on the final layout
+LOWPOWER_CHECKS = check-floorplan-final
 RECORD ?= 0
 signoff_record_1 = --record
 signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
@@ -407,6 +434,15 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	tail -1 $(BUILD)/reports_compact/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-compact"; \
 	for check in $(OWN_CHECKS) $(COMPACT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=compact || failed="$$failed $$check-compact"; done; \
+	echo "signoff: release 1.5, the low-power build"; \
+	$(MAKE) --no-print-directory GRADE=lowpower eco lowpower-source-check || failed="$$failed build-lowpower"; \
+	mkdir -p $(BUILD)/reports_lowpower; \
+	$(MAKE) --no-print-directory GRADE=lowpower lowpower-power-check || failed="$$failed power-sources-lowpower"; \
+	signoff run signoff/$(TOP)_lowpower.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(LOWPOWER_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_lowpower/signoff.log || true; \
+	tail -1 $(BUILD)/reports_lowpower/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-lowpower"; \
+	for check in $(OWN_CHECKS) $(LOWPOWER_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=lowpower || failed="$$failed $$check-lowpower"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every verdict and every own check passed (see above for releases 1.2 and 1.3)"
 
@@ -605,6 +641,7 @@ handoff-fails: handoff-check
 layout_picture_file_fast = doc/layout_fast.png
 layout_picture_file_metal = doc/layout_metal.png
 layout_picture_file_compact = doc/layout_compact.png
+layout_picture_file_lowpower = doc/layout_lowpower.png
 LAYOUT_PICTURE = $(or $(layout_picture_file_$(LAYOUT)),doc/layout.png)
 layout-picture: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(BUILD)/layout_picture$(LAYOUT_SUFFIX)
@@ -632,6 +669,7 @@ four_state_rtl_eco = $(FECO_RTL_FILES)
 four_state_rtl_fast = $(GRADE_RTL_FILES)
 four_state_rtl_metal = $(METAL_RTL_FILES)
 four_state_rtl_compact = $(COMPACT_RTL_FILES)
+four_state_rtl_lowpower = $(LOWPOWER_RTL_FILES)
 FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails

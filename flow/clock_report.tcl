@@ -95,6 +95,43 @@ foreach clock {clk pclk} {
       lassign $entry name late early
       say [format "  %-28s %10.1f %10.1f %+14.1f" $name $late $early [expr {$late - $mean}]]
     }
+
+    # Arrival at each RAM clock gate
+    # A gate in front of a macro's clock pin is reported with the pin's own arrival; where the build gates
+    # every RAM clock (STAGE_SRAM_GATES), a macro clocked without a gate is a miss.
+    set gated_build [expr {[info exists ::env(STAGE_SRAM_GATES)] && $::env(STAGE_SRAM_GATES)}]
+    set gate_lines {}
+    foreach entry [lsort -index 0 $macros] {
+      lassign $entry name late
+      set macro [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $name]]]
+      set driver ""
+      if {$macro ne "NULL"} {
+        foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+      }
+      if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+        if {$gated_build} { miss "$name is not driven by a clock gate" }
+        continue
+      }
+      set gate_pin [get_pins -quiet "[$driver getName]/CLK"]
+      set gate_late [get_property $gate_pin arrival_max_rise]
+      set gate_early [get_property $gate_pin arrival_min_rise]
+      if {![string is double -strict $gate_late] || ![string is double -strict $gate_early]} {
+        miss "[$driver getName]/CLK has no clock arrival"
+        continue
+      }
+      lappend gate_lines [format "  %-36s %-22s %10.1f %10.1f %10.1f" [$driver getName]/CLK [[$driver getMaster] getName] \
+        $gate_late $gate_early [expr {$late - $gate_late}]]
+    }
+    if {[llength $gate_lines]} {
+      say ""
+      say "  [llength $gate_lines] RAM clock gates"
+      say [format "  %-36s %-22s %10s %10s %10s" "gate clock pin" "cell" "late (ps)" "early (ps)" "to SRAM (ps)"]
+      foreach line $gate_lines { say $line }
+    } elseif {$gated_build} {
+      miss "no RAM clock gate found"
+    }
   }
 }
 

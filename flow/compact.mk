@@ -96,7 +96,7 @@ endif
 # Placed density by region of the compact plan
 # The placement stage's reports/density.txt keeps release 1.1's regions. Grades on the compact floorplan get the
 # plan's regions here instead, and a further grade on that floorplan adds its name to PLAN_REGION_GRADES.
-PLAN_REGION_GRADES = compact
+PLAN_REGION_GRADES = compact lowpower
 PLAN_TCL = flow/compact/plan.tcl
 PLAN_REGION_DIR = $(STAGE_ROOT)/place_regions
 place_regions = STAGE_DB=$(1) PLAN_TCL=$(2) STAGE_REPORT=$(3) \
