@@ -389,8 +389,9 @@ METAL_CHECKS = mask-list metal-chain-order
 METAL_STAND_INS = netlist-bench metal-mutants
 # Checks of release 1.4 beyond the own checks: its floorplan check on the final layout
 COMPACT_CHECKS = check-floorplan-final
-# Checks of release 1.5 beyond the own checks: its floorplan check on the final layout
-LOWPOWER_CHECKS = check-floorplan-final
+# Checks of release 1.5 beyond the own checks: its floorplan check on the final layout, and the clock edges of
+# each RAM against its accesses in the RTL's workload run
+LOWPOWER_CHECKS = check-floorplan-final ram-clock-check
 RECORD ?= 0
 signoff_record_1 = --record
 signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds

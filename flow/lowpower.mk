@@ -98,3 +98,50 @@ lowpower-properties: private PROPERTY_DIR = $(LOWPOWER_DIR)/properties
 lowpower-properties: private PROPERTY_SOURCE = $(LOWPOWER_SOURCE)
 lowpower-properties: $(LOWPOWER_SOURCE)/design.json
 	$(every_property)
+
+# RAM clock check of the low-power build
+# The workload run of the bench on a copy of the build's RTL, with a counter bound into every RAM wrapper. It
+# passes where each macro gets a clock edge in exactly the cycles in which its chip enable is high, and the bench
+# passes. The copy is taken from the build's source as it stands, so that the check never remakes a source that
+# a running build reads.
+RAM_CLOCK_DIR = $(LOWPOWER_DIR)/ram_clock
+RAM_CLOCK_DIR_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(RAM_CLOCK_DIR)))
+RAM_CLOCK_RUN = +test=workload +seed=1
+
+# Copy the build's RTL and bench into $(1), with a design description of the copy
+ram_clock_copy = test -f $(LOWPOWER_SOURCE)/design.json || { echo "ram-clock: no $(LOWPOWER_SOURCE_REL), make GRADE=lowpower lowpower-source first"; exit 1; }; \
+  echo "ram-clock: copying $(LOWPOWER_SOURCE_REL) to $(1)"; \
+  rm -rf $(1) && mkdir -p $(1) && cp -r $(LOWPOWER_SOURCE)/rtl $(LOWPOWER_SOURCE)/tb $(1)/ && \
+  $(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(1) $(1)/design.json
+
+# Simulate the workload on the copy in $(1) and judge the counts
+ram_clock_files = -I$(1)/tb \
+  $$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["bench"]["files"] + design["files"]))' $(1)/design.json) \
+  $(1)/rtl/models/*.v scripts/ram_clock/ram_clock_monitor.sv $(RAM_CLOCK_RUN)
+ram_clock_run = ( echo "ram-clock: simulating $(RAM_CLOCK_RUN) on $(1)"; status=0; \
+  $(call simulate,$(1),teaberry_orx_tb,$(call ram_clock_files,$(1))) || status=$$?; \
+  $(PYTHON) scripts/ram_clock/ram_clock_verdict.py $(1)/sim.log $$status | tee $(1)/verdict.txt )
+
+.PHONY: ram-clock-check ram-clock-check-fails
+ram-clock-check:
+	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/workload)
+	$(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/workload)
+
+# The check must fail on a copy whose 256 x 128 wrappers leave the gate open, and on one whose 256 x 34 wrappers
+# open the gate on the unregistered chip enable, a cycle before the macro sees it. The early copy keeps equal
+# totals of edges and accesses, so only the pairing of each edge with its cycle catches it.
+ram-clock-check-fails:
+	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/gate_open)
+	grep -q '^    .enable      (macro_ce),$$' $(RAM_CLOCK_DIR)/gate_open/rtl/orx_sram_256x128.sv
+	sed -i "s/^    .enable      (macro_ce),$$/    .enable      (1'b1),/" $(RAM_CLOCK_DIR)/gate_open/rtl/orx_sram_256x128.sv
+	if $(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/gate_open); then \
+	  echo "ram-clock-check-fails: the check passed RAMs whose gate is always open"; exit 1; fi
+	grep -qx "ram_clock: edges exceed accesses at u_corr_pow, u_corr_ref" $(RAM_CLOCK_DIR)/gate_open/verdict.txt
+	echo "ram-clock-check-fails: the check failed on the open gates of u_corr_pow and u_corr_ref, as it must"
+	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/early_clock)
+	grep -q '^    .enable      (macro_ce),$$' $(RAM_CLOCK_DIR)/early_clock/rtl/orx_sram_256x34.sv
+	sed -i "s/^    .enable      (macro_ce),$$/    .enable      (ce),/" $(RAM_CLOCK_DIR)/early_clock/rtl/orx_sram_256x34.sv
+	if $(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/early_clock); then \
+	  echo "ram-clock-check-fails: the check passed RAMs clocked a cycle early"; exit 1; fi
+	grep -qx "ram_clock: edges without an access at u_spec_ref0, u_spec_obs0, u_spec_ref1, u_spec_obs1" $(RAM_CLOCK_DIR)/early_clock/verdict.txt
+	echo "ram-clock-check-fails: the check failed on u_spec_ref0, u_spec_obs0, u_spec_ref1 and u_spec_obs1 clocked a cycle early, as it must"
