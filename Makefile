@@ -733,13 +733,14 @@ four-state: $(SIM_NETLIST) $(CELL_MODELS) $(FOUR_STATE_RTL)
 	$(call simulate,$(FOUR_STATE_DIR)/netlist,four_state_tb,$(call four_state_files,$(SIM_NETLIST)))
 	grep -q "^four_state: PASS" $(FOUR_STATE_DIR)/netlist/sim.log
 
-# The check must fail on a copy of the RTL in which IRQ_STATUS has no reset
-four-state-fails: $(CELL_MODELS)
+# The check must fail on a copy of the layout's RTL in which IRQ_STATUS has no reset
+FOUR_STATE_REGS = $(filter %/orx_regs_core.sv,$(FOUR_STATE_RTL))
+four-state-fails: $(CELL_MODELS) $(FOUR_STATE_RTL)
 	rm -rf $(FOUR_STATE_DIR)/bad && mkdir -p $(FOUR_STATE_DIR)/bad
-	cp --parents $(RTL_FILES) $(FOUR_STATE_DIR)/bad/
-	grep -q "^      irq_status <= 4'd0;$$" rtl/orx_regs_core.sv
-	sed -i "/^      irq_status <= 4'd0;$$/d" $(FOUR_STATE_DIR)/bad/rtl/orx_regs_core.sv
-	if $(call simulate,$(FOUR_STATE_DIR)/bad,four_state_tb,$(call four_state_files,$(addprefix $(FOUR_STATE_DIR)/bad/,$(RTL_FILES)))); then \
+	cp --parents $(FOUR_STATE_RTL) $(FOUR_STATE_DIR)/bad/
+	grep -q "^      irq_status <= [0-9]'d0;$$" $(FOUR_STATE_REGS)
+	sed -i "/^      irq_status <= [0-9]'d0;$$/d" $(FOUR_STATE_DIR)/bad/$(FOUR_STATE_REGS)
+	if $(call simulate,$(FOUR_STATE_DIR)/bad,four_state_tb,$(call four_state_files,$(addprefix $(FOUR_STATE_DIR)/bad/,$(FOUR_STATE_RTL)))); then \
 	  echo "four-state-fails: the check passed RTL without the IRQ_STATUS reset"; exit 1; fi
 	grep -q "^four_state: FAIL" $(FOUR_STATE_DIR)/bad/sim.log
 	echo "four-state-fails: the check failed on RTL without the IRQ_STATUS reset, as it must"
