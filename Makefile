@@ -127,7 +127,7 @@ FLOW_SETTINGS_release = flow/config.mk
 FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt flow/spare_cells.tcl CORE_PERIOD=$(GRADE_PERIOD)
 FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS) $(DONT_USE_SETTING)
 FLOW_SETTINGS_lowpower = flow/config.mk flow/grade_compact.mk flow/grade_lowpower.mk $(COMPACT_FLOW_SCRIPTS) $(LOWPOWER_FLOW_SCRIPTS) \
-  $(DONT_USE_SETTING)
+  flow/pins_release_1_4.txt $(DONT_USE_SETTING)
 FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
 SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS) \
   $(SYNTH_SETTINGS_$(GRADE))

@@ -38,6 +38,14 @@ foreach clock {clk pclk} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} { error "handoff_arrival: [get_full_name $pin] has no arrival of $clock" }
+
+    # Skip a clock pin that the mode's case analysis stops
+    # In shift, release 1.5's RAM gates hold their macros' clocks off, and the timer gives those pins no
+    # finite arrival.
+    if {$early eq "INF" && $late eq "-INF"} {
+      incr stopped($clock)
+      continue
+    }
     lappend registers [list [get_full_name $pin] [expr {$early - $edge}] [expr {$late - $edge}] [expr {($early + $late) / 2.0 - $edge}]]
   }
   if {![llength $registers]} { error "handoff_arrival: $clock reaches no register" }
@@ -54,5 +62,6 @@ foreach clock {clk pclk} {
     early [format %.4f $early] late [format %.4f $late] reference $name]
   puts "handoff_arrival: $mode $corner $clock mean [format %.2f $mean] ps over [llength $registers] registers,\
     nearest $name at [format %.2f $early] to [format %.2f $late] ps"
+  if {[info exists stopped($clock)]} { puts "handoff_arrival: $mode $corner $clock stopped at $stopped($clock) clock pins" }
 }
 close $out

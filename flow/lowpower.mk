@@ -145,3 +145,26 @@ ram-clock-check-fails:
 	  echo "ram-clock-check-fails: the check passed RAMs clocked a cycle early"; exit 1; fi
 	grep -qx "ram_clock: edges without an access at u_spec_ref0, u_spec_obs0, u_spec_ref1, u_spec_obs1" $(RAM_CLOCK_DIR)/early_clock/verdict.txt
 	echo "ram-clock-check-fails: the check failed on u_spec_ref0, u_spec_obs0, u_spec_ref1 and u_spec_obs1 clocked a cycle early, as it must"
+
+# Pins of release 1.4
+# The committed table must equal one written afresh from release 1.4's rebuilt layout.
+LOWPOWER_PIN_TABLE = flow/pins_release_1_4.txt
+LOWPOWER_PIN_TABLE_TITLE = Signal pins of release 1.4, from the final DEF of its layout
+COMPACT_FINAL_DEF = $(COMPACT_DIR)/eco/$(TOP).def
+.PHONY: lowpower-pin-table-check lowpower-pin-table-check-fails
+lowpower-pin-table-check:
+	test -f $(COMPACT_FINAL_DEF) || $(MAKE) --no-print-directory GRADE=compact eco
+	mkdir -p $(LOWPOWER_DIR)/pin_table
+	$(PYTHON) scripts/pin_table.py $(COMPACT_FINAL_DEF) $(LOWPOWER_DIR)/pin_table/pins.txt --title "$(LOWPOWER_PIN_TABLE_TITLE)"
+	@if cmp -s $(LOWPOWER_DIR)/pin_table/pins.txt $(LOWPOWER_PIN_TABLE); then echo "lowpower-pin-table-check: $(LOWPOWER_PIN_TABLE) equals release 1.4's pins"; \
+	else diff $(LOWPOWER_DIR)/pin_table/pins.txt $(LOWPOWER_PIN_TABLE) | head; echo "lowpower-pin-table-check: $(LOWPOWER_PIN_TABLE) differs from release 1.4's pins"; exit 1; fi
+
+# The check must fail on a copy of release 1.4's DEF with one pin moved by one track
+lowpower-pin-table-check-fails: lowpower-pin-table-check
+	mkdir -p $(LOWPOWER_DIR)/pin_table/bad
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved, count = re.subn(r"(- cor_i\[3\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)", lambda m: m.group(1) + m.group(2) + " " + str(int(m.group(3)) + 54), text, count=1, flags=re.S); \
+	  sys.exit("no cor_i[3] pin") if count != 1 else open(sys.argv[2], "w").write(moved)' $(COMPACT_FINAL_DEF) $(LOWPOWER_DIR)/pin_table/bad/$(TOP).def
+	$(PYTHON) scripts/pin_table.py $(LOWPOWER_DIR)/pin_table/bad/$(TOP).def $(LOWPOWER_DIR)/pin_table/bad/pins.txt --title "$(LOWPOWER_PIN_TABLE_TITLE)"
+	if cmp -s $(LOWPOWER_DIR)/pin_table/bad/pins.txt $(LOWPOWER_PIN_TABLE); then echo "lowpower-pin-table-check-fails: a moved pin passed"; exit 1; fi
+	echo "lowpower-pin-table-check-fails: the table differs on a moved pin, as it must"
