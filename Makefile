@@ -367,9 +367,10 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
 
 # Sign-off
-# The four layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
-# functional ECO of release 1.1 on it, the speed grade of release 1.2 in its own folder, and the metal-only ECO
-# of release 1.3 on the grade. Each is signed off with its own configuration, and the project's own checks run on
+# The six layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
+# functional ECO of release 1.1 on it, the speed grade of release 1.2 in its own folder, the metal-only ECO of
+# release 1.3 on the grade, and the compact derivative of release 1.4 and the low-power build of release 1.5 in
+# folders of their own. Each is signed off with its own configuration, and the project's own checks run on
 # each (the scan shift and the four-state check simulate its final netlist). Every check runs, and the target
 # fails where any fails or a verdict is not SIGNOFF PASS, but for releases 1.2 and 1.3, whose verdict may be
 # SIGNOFF OPEN on rows that tb/pending lists as faults of the sign-off command ('tool:'), with their stand-ins run
