@@ -9,6 +9,34 @@ in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
 1.1*), and from the layout and reports of that build. A figure from any other run names it.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is the low-power build of release 1.4: the same function, register map and ID (0x03) at 889 ps, in
+the same outline and with the same pins, with a clock gate in front of each SRAM (*TEABERRY-ORX
+specification*, section Low-power build). It is signed off. Its figures come from the clean-clone build of
+commit ``748fff4``, whose views ``make GRADE=lowpower handoff handoff-fails`` built and checked into the build
+folder's ``handoff_lowpower/``, with the same file names as the other releases.
+
+What changes for you:
+
+* The power and the drop. Each instance draws 66.1 mW at the workload (SS, 0.63 V, 100 C) instead of
+  104.8 mW, 45 mW of it the fixed SRAM estimate. With release 1.4's bump plan the static drop is 4.90 mV (0.78%)
+  on VDD and 3.62 mV (0.58%) on VSS, against 6.91 mV and 5.16 mV. Size the chip's supply for the lower
+  current; the rails, straps and bumps need no change.
+* The views, netlist, SPEF and GDS, which are new files. The mean clock arrival at the clk registers is
+  199.5 ps at SS and 126.8 ps at FF (release 1.4: 204.3 ps and 131.3 ps), and at the pclk registers 89.2 ps
+  and 59.4 ps (78.6 ps and 52.4 ps). Balance your tree to the latency that release 1.5's views give.
+* The scan chains. The chains are release 1.5's own, in the order of its stitch: 1,247 flops on each of chains
+  0 to 6 and 84 on chain 7, with the polarity of the other releases. Release 1.4's patterns do not apply.
+  The SRAMs see no clock edge while the chains shift.
+
+Nothing else changes: the outline (139.32 by 206.82 um), every pin's position, layer and order (release 1.5's
+abstract has release 1.4's size and pins, which ``make lowpower-lef-pins`` compares), the power grid and bump
+plan, the ports and protocols, the port budgets, the reset lengths and the scan ports and modes. The block's
+setup slack is +24.7 ps at SS and its hold slack +7.5 ps at FF. It carries 603 spare cells in 67 groups,
+all free.
+
 Changes in release 1.4
 ----------------------
 
@@ -467,7 +495,8 @@ shift    1           1         100 MHz     100 MHz    rst_n and presetn high
 Hold ``test_mode`` and ``scan_en`` constant within each mode. In functional mode each chain reaches its
 ``scan_out`` through a gate that ``test_mode`` enables, so the scan outputs stay at 0. In shift mode
 ``scan_en`` opens every clock gate and holds the chip enable of every SRAM low, so shifting leaves the SRAM
-contents alone. The SRAMs are not scanned. The shift simulation held ``rst_n`` and ``presetn`` high, and no
+contents alone. In release 1.5 the SRAMs' own clock gates stay closed in shift, so the SRAMs see no clock edge
+while the chains shift. The SRAMs are not scanned. The shift simulation held ``rst_n`` and ``presetn`` high, and no
 other setting of them was simulated in shift mode.
 
 Every flop is an SDFH scan flop, which has only a QN output, so every stage inverts and a chain with an odd

@@ -280,3 +280,8 @@ Release 1.4 is revision 0x03 implemented anew at 889 ps in a smaller outline. It
 registers and ``ID`` are those of release 1.3. Its scan chains are its own: eight chains from ``scan_in`` to
 ``scan_out`` on the same clocks and with the same polarity, but with the lengths and order that its stitch
 gives, so release 1.3's scan patterns do not apply to it.
+
+Release 1.5 is release 1.4 with a clock gate in front of each SRAM, built again from synthesis in release 1.4's
+outline and pin positions. Its ports, their timing, the registers and ``ID`` (0x03) are those of release 1.4.
+Its scan chains are its own again, on the same ports and clocks and with the same polarity, so release 1.4's
+scan patterns do not apply to it.

@@ -1,11 +1,52 @@
 TEABERRY-ORX releases
 =====================
 
-TEABERRY-ORX is one design in five releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
+TEABERRY-ORX is one design in six releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
 revision 0x02, is a functional ECO on release 1.0's routed database. Release 1.2 is the 1.2288 GHz speed grade
 of release 1.1, and release 1.3, revision 0x03, is a metal-only ECO on release 1.2. Release 1.4 is the compact
-derivative of revision 0x03 at 889 ps. Releases 1.0, 1.1 and 1.4 are signed off, and releases 1.2 and 1.3
-are not. The README sets the targets of every release side by side.
+derivative of revision 0x03 at 889 ps, and release 1.5 its low-power build. Releases 1.0, 1.1, 1.4 and 1.5 are
+signed off, and releases 1.2 and 1.3 are not. The README sets the targets of every release side by side.
+
+Release 1.5, the low-power build
+--------------------------------
+
+Release 1.5 replaces release 1.4 on the chip with the same function (revision 0x03, ID 0x03), outline, pin
+positions, power connections and targets, and draws 66.1 mW at the workload instead of 104.8 mW, against a
+target of 72 mW. Release 1.4's SRAMs took 45.4 mW through their clock pins, whose Liberty energy is drawn on
+every edge, while only 15.3% of the macro cycles access a RAM (run record *Power recovery*). Release 1.5 puts
+a clock gate in front of each SRAM, enabled by the wrapper's registered chip enable, so that each macro is
+clocked only in its access cycles (*TEABERRY-ORX specification*, section Low-power build, reviewed as design
+review cases 40 to 46 before the RTL change). The RTL is release 1.4's with ``lowpower/rtl.patch``, and the
+locked bench takes one more patch, ``lowpower/tb.patch``, whose checks of the gated clocks were written from
+the specification. ``make ram-clock-check`` shows on the RTL that every macro edge falls in a cycle with its
+chip enable high, which no port-level test can show.
+
+``make GRADE=lowpower eco`` builds it from synthesis in ``build/lowpower/`` with release 1.4's floorplan
+scripts, its own clock tree hooks, in which each gate takes the place of release 1.4's SRAM buffer, and release
+1.4's pins from a table of its final DEF. The first run placed the south-edge pins anew, which the frozen check
+caught; the second met every target (``runs/lowpower.rst``). Its figures come from a clean clone of commit
+``748fff4`` that ran ``make signoff RECORD=1`` with an empty build folder over all six releases, then
+``signoff run --release`` on release 1.5 and ``make GRADE=lowpower handoff handoff-fails`` on the same build
+(``runs/release_1_5.rst``). Release 1.5 is signed off: SIGNOFF PASS with nothing open, in functional and shift
+modes at SS, TT and FF, and its release run passes.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.4         Release 1.5
+=====================================  ==================  ==================
+power at the workload (SS)             104.8 mW            66.1 mW
+SRAM clock pins                        45.4 mW             6.9 mW
+setup slack at SS                      +23.3 ps            +24.7 ps
+hold slack at FF                       +3.0 ps             +7.5 ps
+insertion delay, skew at SS            236.6, 25.7 ps      252.3, 49.8 ps
+hold buffers, SLVT share               4.39%, 3.54%        5.69%, 5.26%
+static IR drop, VDD and VSS            1.10%, 0.82%        0.78%, 0.58%
+standard-cell area (sign-off)          8,348.6 um2         8,497.6 um2
+utilization at start, final            64.7%, 69.9%        64.7%, 70.4%
+=====================================  ==================  ==================
+
+Its chains are its own (1,247 flops on chains 0 to 6 and 84 on chain 7), its views are new files, and the
+mean clock arrival at the clk registers moved from 204.3 to 199.5 ps at SS; the integration notes give what
+the chip changes for it.
 
 Release 1.4, the compact derivative
 -----------------------------------
