@@ -903,7 +903,8 @@ Release 1.5 is a drop-in replacement for release 1.4 that draws less power. It h
 (revision 0x03, ID 0x03), outline, pin positions, power connections, period (889 ps) and every target of
 section Compact derivative, and one target more: at most 72 mW at the sign-off's workload (the bench's
 ``workload`` run, SS, 0.63 V, 100 C). The RTL is release 1.4's with the patch of section RAM clock gates, and
-the layout is built again from synthesis in release 1.4's outline. Its scan chains are therefore its own:
+the layout is built again from synthesis in release 1.4's outline, with every signal pin placed where release
+1.4 has it, from a table of release 1.4's final DEF. Its scan chains are therefore its own:
 eight chains on the same ports and clocks and with the same polarity, with the lengths and order that its
 stitch gives, so release 1.4's scan patterns do not apply to it. In that one respect an integrator's test
 program changes.

@@ -36,6 +36,15 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``compact.rst``               final layout    +23.2     0.0       +3.0       1         0      8,349
 ``compact.rst``               sign-off        +23.3     0.0       +3.0       1         0      8,349
 ``release_1_4.rst``           clean clone     +23.3     0.0       +3.0       1         0      8,349
+``lowpower.rst``              placement       -5.5      -27.2     +14.3      n/a       n/a    7,946
+``lowpower.rst``              global route    met       0.0       +5.5       1         n/a    n/a
+``lowpower.rst``              final layout    +17.7     0.0       +3.8       1         0      8,462
+``lowpower.rst``              sign-off        +18.2     0.0       +3.8       1         0      8,462
+``lowpower.rst``              placement       +5.5      0.0       +14.7      n/a       n/a    7,941
+``lowpower.rst``              global route    met       0.0       +5.2       2         n/a    n/a
+``lowpower.rst``              final layout    +24.7     0.0       +7.5       2         0      8,498
+``lowpower.rst``              sign-off        +24.7     0.0       +7.5       2         0      8,498
+``release_1_5.rst``           clean clone     +24.7     0.0       +7.5       2         0      8,498
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -64,4 +73,8 @@ held tracks back under a macro and was taken back. A2's detailed route left its 
 power straps alone, which A4 spaced out. The first four rows are the working build of commits ``a00919c`` to
 ``97ef124``, the next two that of ``aea8bd1``, and the clean-clone row the ``make signoff`` of commit
 ``0839a72`` (``release_1_4.rst``).
-
+The low-power build's rows are at 889 ps, runs A1 and B1 of ``lowpower.rst``. Global-route hold is the flow's
+timer after the tree, and the final layout's rows are the post-route stage's timing with the sign-off
+constraints, B1's after the stage's hold repair. A1's sign-off failed the frozen pins, which B1 fixed. The
+first four rows are the working build of commit ``50a14f0``, the next four that of ``a64cda9``, and the
+clean-clone row the ``make signoff`` of commit ``748fff4`` (``release_1_5.rst``).
