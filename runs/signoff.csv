@@ -84,3 +84,20 @@ teaberry_orx-fast-eco,setup_slack_ns,0.017977
 teaberry_orx-fast-eco,synth_cells,51822
 teaberry_orx-fast-eco,timed_endpoints,37487
 teaberry_orx-fast-eco,wire_length_um,380763
+teaberry_orx-lowpower,bench_stream_latency_cycles,8
+teaberry_orx-lowpower,bench_stream_rate_pct,100
+teaberry_orx-lowpower,bench_update_cycles,25769
+teaberry_orx-lowpower,bench_update_register_cycles,25755
+teaberry_orx-lowpower,cell_area_um2,8497.63
+teaberry_orx-lowpower,core_area_um2,27337.5
+teaberry_orx-lowpower,die_area_um2,28814.2
+teaberry_orx-lowpower,excepted_endpoints,3280
+teaberry_orx-lowpower,exceptions,17
+teaberry_orx-lowpower,hold_slack_ns,0.007492
+teaberry_orx-lowpower,max_delays_ns,4.889
+teaberry_orx-lowpower,period_ns,0.889
+teaberry_orx-lowpower,power_mw,66.0644
+teaberry_orx-lowpower,setup_slack_ns,0.024704
+teaberry_orx-lowpower,synth_cells,49860
+teaberry_orx-lowpower,timed_endpoints,36403
+teaberry_orx-lowpower,wire_length_um,350062
