@@ -294,7 +294,7 @@ Case   Failing case                                      Severity  Fix          
        access cycles sum to 88,582, not 88,580.
 44     The enable budget says ``ce_q`` and the gate      minor     Budget the enable as 889 ps less 27 ps of        signoff gating setup and hold in func at SS
        hang on the same net. The flow hangs the gate's             uncertainty, the gate's clock lead,              and FF, clock report listing each gate's CLK
-       CLK on the input net of the leaf buffer nearest             clock-to-output, the NOR of QN and ``scan_en``   arrival against its ``ce_q`` register
+       CLK on the input net of the leaf buffer nearest             clock-to-output, the NOR of QN and ``scan_en``   arrival and its lead on the SRAM pin
        the macro among all the wrapper's flops, while              (SDFH has no Q) and 70 ps of setup, and hold as
        ``ce_q`` hangs on a leaf buffer's output, which             clock-to-output plus the lead against the
        may be another leaf. The gate is clocked one                gate's hold time.
