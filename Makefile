@@ -51,6 +51,14 @@ LOWPOWER_SOURCE := $(LOWPOWER_DIR)/source
 LOWPOWER_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(LOWPOWER_SOURCE)))
 STAGE_ROOT_lowpower = $(LOWPOWER_DIR)
 STAGE_DESIGN_JSON_lowpower = $(LOWPOWER_SOURCE)/design.json
+# GRADE=wideram builds release 1.6, the wide-memory derivative of revision 0x03 in release 1.4's outline, in a
+# folder of its own, from the sources in WIDERAM_SOURCE (flow/wideram.mk) and with the settings of
+# flow/grade_wideram.mk.
+WIDERAM_DIR := $(BUILD)/wideram
+WIDERAM_SOURCE := $(WIDERAM_DIR)/source
+WIDERAM_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(WIDERAM_SOURCE)))
+STAGE_ROOT_wideram = $(WIDERAM_DIR)
+STAGE_DESIGN_JSON_wideram = $(WIDERAM_SOURCE)/design.json
 ifeq ($(GRADE),fast)
 RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
 export CORE_PERIOD = $(GRADE_PERIOD)
@@ -61,16 +69,24 @@ export FLOW_GRADE = compact
 else ifeq ($(GRADE),lowpower)
 RTL_FILES := $(addprefix $(LOWPOWER_SOURCE_REL)/,$(call design_field,files))
 export FLOW_GRADE = lowpower
+else ifeq ($(GRADE),wideram)
+RTL_FILES := $(addprefix $(WIDERAM_SOURCE_REL)/,$(patsubst rtl/orx_sram_256x128.sv,rtl/orx_sram_256x256.sv,$(call design_field,files)))
+export FLOW_GRADE = wideram
 else ifneq ($(GRADE),release)
-$(error GRADE is release, fast, compact or lowpower, not $(GRADE))
+$(error GRADE is release, fast, compact, lowpower or wideram, not $(GRADE))
 endif
 
 include tools/flow.mk
 include flow/eco.mk
 
+# Macros of the wide-memory derivative
+ifeq ($(GRADE),wideram)
+SRAM_NAMES = $(WIDERAM_SRAM_NAMES)
+endif
+
 # No clock-class cell on a data or scan path: the derivative and the low-power build bar the clock inverters from
 # synthesis and repair, and their stages are redone when the list changes.
-ifneq ($(filter compact lowpower,$(GRADE)),)
+ifneq ($(filter compact lowpower wideram,$(GRADE)),)
 FLOW_DONT_USE_CELLS += CKINVDC*
 endif
 empty :=
@@ -91,13 +107,14 @@ ECO_DIR = $(STAGE_ROOT)/eco
 # release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
 # 1.1, fast that of the speed grade and metal that of the metal-only ECO of release 1.3, which GRADE=fast builds.
 # Each has its own folders of reports, simulations and views.
-LAYOUT ?= $(if $(filter fast compact lowpower,$(GRADE)),$(GRADE),release)
+LAYOUT ?= $(if $(filter fast compact lowpower wideram,$(GRADE)),$(GRADE),release)
 LAYOUT_DIR_release = $(ECO_DIR)
 LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
 LAYOUT_DIR_fast = $(ECO_DIR)
 LAYOUT_DIR_metal = $(METAL_LAYOUT_DIR)
 LAYOUT_DIR_compact = $(ECO_DIR)
 LAYOUT_DIR_lowpower = $(ECO_DIR)
+LAYOUT_DIR_wideram = $(ECO_DIR)
 LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
 layout_suffix_release =
 layout_suffix_eco = _eco
@@ -105,6 +122,7 @@ layout_suffix_fast = _fast
 layout_suffix_metal = _metal
 layout_suffix_compact = _compact
 layout_suffix_lowpower = _lowpower
+layout_suffix_wideram = _wideram
 LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
 GRID_DIR = $(STAGE_ROOT)/grid
@@ -119,6 +137,7 @@ SIGNOFF_CONFIG_release = signoff/$(TOP).toml
 SIGNOFF_CONFIG_fast = signoff/$(TOP)_fast.toml
 SIGNOFF_CONFIG_compact = signoff/$(TOP)_compact.toml
 SIGNOFF_CONFIG_lowpower = signoff/$(TOP)_lowpower.toml
+SIGNOFF_CONFIG_wideram = signoff/$(TOP)_wideram.toml
 
 # Inputs of each stage
 # A stage is redone when the content of its inputs changes; its stamp holds their hashes.
@@ -128,11 +147,14 @@ FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt
 FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS) $(DONT_USE_SETTING)
 FLOW_SETTINGS_lowpower = flow/config.mk flow/grade_compact.mk flow/grade_lowpower.mk $(COMPACT_FLOW_SCRIPTS) $(LOWPOWER_FLOW_SCRIPTS) \
   flow/pins_release_1_4.txt $(DONT_USE_SETTING)
+FLOW_SETTINGS_wideram = flow/config.mk flow/grade_compact.mk flow/grade_wideram.mk $(COMPACT_FLOW_SCRIPTS) $(WIDERAM_FLOW_SCRIPTS) \
+  flow/pins_release_1_4.txt $(DONT_USE_SETTING)
 FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
 SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk flow/libraries.mk $(FLOW_SDC) THREADS=$(THREADS) \
   $(SYNTH_SETTINGS_$(GRADE))
 SYNTH_SETTINGS_compact = $(DONT_USE_SETTING)
 SYNTH_SETTINGS_lowpower = $(DONT_USE_SETTING)
+SYNTH_SETTINGS_wideram = $(DONT_USE_SETTING) SRAM_NAMES=$(subst $(space),$(comma),$(SRAM_NAMES))
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOW_SETTINGS) flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
   flow/pdn.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
 PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/pins.tcl \
@@ -267,6 +289,7 @@ include flow/compact.mk
 
 # Release 1.5
 include flow/lowpower.mk
+include flow/wideram.mk
 
 # Timing correlation with the sign-off
 include flow/correlation.mk

@@ -321,3 +321,56 @@ Case   Failing case                                      Severity  Fix          
        phrase), so those figures can't be traced to a
        run.
 =====  ================================================  ========  ===============================================  =============================================
+
+Wide-memory derivative
+----------------------
+
+The plan of release 1.6 (eight SRAMs in place of fifteen, with the capture and correlation RAMs widened to 256
+bits and the accumulator changed to match) was read in the same way before the RTL change, from the
+requirements, the plan, the specification, the RTL of release 1.5 and the kit's abstracts, through ordinary
+operation, limits, mode changes and the budgets. Cases 47 to 49 are its findings, each checked against the RTL
+and the pin table. No requirement was eased.
+
+=====  ================================================  ========  ===============================================  =============================================
+Case   Failing case                                      Severity  Fix                                              Test or run
+=====  ================================================  ========  ===============================================  =============================================
+47     The plan merged corr_pow and corr_ref into one    serious   The accumulator reads each bin once as a         bench workload and solver runs bit-exact
+       256 x 256 RAM on the claim that the accumulator             256-bit word and writes it back once, reads and  against the model on release 1.6; the formal
+       accesses them together. It reads corr_pow on                write-backs alternating at one access a cycle,   correlation access check (make
+       even counts and corr_ref on odd counts and                  with the power half's new sum held one count so  wideram-corr-access), seen to fail on release
+       writes them back the other way, each busy in                that both halves are written together. The pass  1.5's accumulator
+       every count from 9 to 515, with one shared                  stays at 528 cycles.
+       128-bit write-data register. In frame 1, count
+       10, corr_pow is read at bin 255 while corr_ref
+       is written at bin 0: a single-port macro would
+       need two accesses in one cycle, about 500 times
+       a pass, and in frame 0 the second half-word
+       write (no write mask) would destroy the first.
+48     The frozen reference pins stand at x 114.7 to     moderate  The reference nets cross cap_ref on M5 and M6    release 1.6's floorplan check with the
+       117.8 on the north edge. A 33.25 um capture                 to input registers 14 to 17 um away, as a        exception, and its failing copy with a pin
+       macro anywhere between spec_obs's back (x 91.0)             written exception of this release that its       moved off the macro's span; placed density by
+       and the east edge covers x 103.9 to 126.4, so               floorplan check holds. cap_ref stands R0 at the  region; input slack of ref_* at SS in the
+       every reference pin stands over the macro,                  east edge, chosen by the stage-0 read path. The  sign-off
+       release 1.4's floorplan rule that ref_* enters              wrapper's write-data register is the staging
+       over its channel fails for all 33 pins, and the             register, so that the capture channel stays
+       input registers can't be within 10 um of their              under 70%.
+       pins.
+49     The plan gave the gates' being hung after the     minor     The claim is removed. The skew pair is traced    clock report of release 1.6 at SS and FF with
+       tree as the cause of release 1.5's skew rise                on release 1.5's tree first, and release 1.5's   each macro's and gate's arrival; the run
+       (25.7 to 49.8 ps). Release 1.5's run record                 way of hanging the gates is kept unless the      record of the trace with the pair's paths
+       names two flops as the extreme sinks and says               trace shows it to be the cause.                  before and after
+       the cause was not traced, and its clock-tree
+       hook hangs the gates after the tree because the
+       tree builder would otherwise put each gate and
+       macro on a branch of its own.
+=====  ================================================  ========  ===============================================  =============================================
+
+Checked and left as they were: the macro area (10,581 against 10,629 um2 by LEF), the 256 x 256 macro's pins
+(522 signal pins and the clock on the west edge, M4, 0.144 um pitch, no write mask) and its Liberty, whose
+timing and clock-pin energy equal the 256 x 64's, the word and frame mapping, stage 0 reading one word a cycle
+for each stream with the lane taken after the read register, the spare cycles between the last capture write
+and the first stage-0 read, abort and restart at lane 0, the solver reading both words at one address in one
+cycle, the fit of 84 um macros in the 86 um north tier and the 84 um south tier, the capture channels at about
+46 to 51% with staging in the wrapper, the pin-face keep-outs (sized by each macro's input count, about 2.0 um
+for a 256 x 256 face against 1.1 um for a 256 x 64), about 44 mW expected power, the power table covering all
+eight instances, and the update (25,769 cycles) and latency (8 cycles) unchanged.

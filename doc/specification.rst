@@ -1027,6 +1027,157 @@ An edge with chip enable low changes nothing at the ports, so no port-level test
 too often. The project's RAM clock check simulates the bench's ``workload`` run on the RTL, counts each
 macro's clock edges and requires them to equal the cycles in which its chip enable is high.
 
+Wide-memory derivative
+----------------------
+
+Release 1.6 is revision 0x03 (ID 0x03) with eight SRAM instances instead of fifteen, for SoCs whose memory test
+and repair cost grows with the number of instances. It replaces release 1.5 in the same place on the chip: the
+same function, register map, ports, protocols, port timing, scan ports, outline (139.32 x 206.82 um), pin
+positions and RAM clock gating, at 889 ps, and every target of section Low-power build. The RTL is release
+1.5's with the patch of this section, and the layout is built again from synthesis with every signal pin placed
+where release 1.4 has it, from the same table as release 1.5. Its scan chains are its own, as release 1.5's are.
+
+Memories
+~~~~~~~~
+
+=============================  =================  ============  ==========================================  ===========================
+Instances                      Macro              Size (um)     Contents                                    Replaces
+=============================  =================  ============  ==========================================  ===========================
+``cap_ref``                    fakeram7_256x256   33.25 x 84    reference capture, eight samples a word     ``cap_ref0`` to 3
+``cap_obs``                    fakeram7_256x256   33.25 x 84    observation capture, eight samples a word   ``cap_obs0`` to 3
+``spec_ref0``, 1               fakeram7_256x34    8.93 x 42     reference spectra, unchanged
+``spec_obs0``, 1               fakeram7_256x34    8.93 x 42     observation spectra, unchanged
+``corr``                       fakeram7_256x256   33.25 x 84    ``{corr_ref word, corr_pow word}``          ``corr_pow``, ``corr_ref``
+``weight``                     fakeram_256x64     16.72 x 42    W1, W2, unchanged
+=============================  =================  ============  ==========================================  ===========================
+
+The macros total 10,581 um2 by their LEF sizes, against 10,629 um2 for release 1.5's fifteen. The
+fakeram7_256x256 has no write mask, and its 522 signal pins and clock stand on one 84 um edge (M4, 0.144 um
+pitch). Each 256 x 256 instance has a wrapper of its own (``orx_sram_256x256``) with release 1.5's structure:
+every input registered, chip enable held low in ``shift``, read data registered and held until the next read
+(so a read issued in cycle t still returns data in cycle t + 3), and release 1.5's clock gate on the registered
+chip enable. The project's own model of the macro writes the whole word, as a real RAM does.
+
+Capture word layout
+~~~~~~~~~~~~~~~~~~~
+
+Sample s of a capture (0 to 2,047, in section Capture's numbering) is lane s mod 8 of word s / 8, that is bits
+32 (s mod 8) + 31 down to 32 (s mod 8), in release 1.5's 32-bit sample format. Frame f (samples 256f to
+256f + 255) is therefore words 32f to 32f + 31, and the whole capture fills the RAM once.
+
+The wrapper's write-data register is the staging register. Each sample that the capture takes is loaded into
+its lane, and the write of the word is issued with the eighth sample, so the macro sees one write in every
+eight samples and the capture logic holds no second wide register. Lanes that are not loaded keep their value.
+A new capture, an abort and a core reset each start the lane count again at 0, so a partial word that was
+staged before them is overwritten lane by lane and never written. Valid gaps in either stream only delay the
+next lane. Release 1.5 wrote a 64-bit word every second sample.
+
+Stage 0 of the forward transform reads one word for each butterfly operand: in count c of frame f it reads
+word 32f + rev8(c)[7:3] and takes lane rev8(c)[2:0] of the wrapper's read register, with the lane number
+delayed by the read's three cycles to meet it. Each capture RAM therefore still sees at most one access a
+cycle, the butterfly gets the same operand in the same cycle as in release 1.5, and the update keeps its
+25,769 cycles. The inverse transform reads the weights RAM as before.
+
+The sequencer starts the forward transform once both captures have taken their last sample. The last word is
+written in the cycle after sample 2,047 is taken, and the first stage-0 read comes four cycles after that
+write, on a different word (word 0 of frame 0 against word 255), so the capture's last write and the
+transform's first read never meet in a cycle, under ``auto_update`` included.
+
+Correlation word
+~~~~~~~~~~~~~~~~
+
+``corr`` holds, at address k, the power word of section Accumulator in bits 127 to 0 and the reference word in
+bits 255 to 128. Release 1.5's accumulator read ``corr_pow`` on even counts and ``corr_ref`` on odd counts and
+wrote them back the other way, so each RAM was busy in every count from 9 to 515 and a single port would need
+two accesses in about 500 counts a pass. In this release the accumulator reads each bin once as a 256-bit word
+and writes it back once, reads and write-backs alternating at one access a cycle. The new power sum is held
+one count, so that both halves are written together from one 256-bit write word. A pass still takes 256 x 2 +
+16 = 528 cycles. Frame 0 writes both halves without reading. The solver reads both halves of a bin in one
+access, as it read both RAMs at one address in one cycle before.
+
+======================  ==========================  ===========================================
+Pass of frame f > 0     Access in the cycle         Address
+======================  ==========================  ===========================================
+read count              read of bin k               k, in the mirror-pair order of the pass
+write-back count        write of bin k, both halves k, read two counts earlier
+frame 0                 write of bin k, both halves k, no read
+======================  ==========================  ===========================================
+
+Floorplan
+~~~~~~~~~
+
+Release 1.4's tiers, band (y 86.2 to 118.7), outline and pins stay. In the north tier each capture stack of
+two columns facing each other becomes one macro turned to its capture channel, which now has one pin face
+instead of two. The FFT channel and the spectra stacks keep their places.
+
+==================  ==============  ==============  =============================================================
+Region              x (um)          y (um)          Content
+==================  ==============  ==============  =============================================================
+north tier          2.2 to 137.2    118.7 to 204.7  ``cap_obs`` (MY) flush with the west edge, pins east to the
+                                                    observation capture channel (35.4 to 48.4); ``spec_ref0`` over
+                                                    ``spec_ref1`` (MY) and ``spec_obs0`` over ``spec_obs1`` (R0)
+                                                    facing the FFT channel (57.3 to 82.1), as in release 1.4; the
+                                                    reference capture channel (91.0 to 103.9); ``cap_ref`` (R0)
+                                                    flush with the east edge, pins west to that channel
+stream band         2.2 to 137.2    86.2 to 118.7   as in release 1.4
+south tier          2.2 to 137.2    2.2 to 86.2     ``weight`` (MY) at the west edge; solver and accumulator
+                                                    channel (18.9 to 103.9); ``corr`` (R0) flush with the east
+                                                    edge, pins west to the accumulator
+==================  ==============  ==============  =============================================================
+
+The reference pins are frozen at x 114.7 to 117.8 on the north edge, and a 33.25 um macro anywhere between
+``spec_obs``'s back (x 91.0) and the east edge covers that span, so the reference nets cross ``cap_ref`` on M5
+and M6 whichever way it stands. With ``cap_ref`` MY against ``spec_obs`` its channel would run along the east
+edge (about x 127.5 to 137.2), with the input registers 12 to 15 um from the pins, but every stage-0 read
+would then travel some 30 um further to the FFT channel. With ``cap_ref`` R0 at the east edge the input
+registers stand 14 to 17 um from the pins, 2 um further, and the read register and lane select sit next to
+``spec_obs``, one 8.93 um macro from the FFT channel. The stage-0 read path is the longer and the busier of the
+two (a 32-bit operand every other cycle against one sample a cycle into the input registers, which have 400 ps
+of port budget and only the wire before them), so ``cap_ref`` stands R0. This is a written exception of this
+release to section Compact derivative's rule that ``ref_*`` enters over its channel, and the release's
+floorplan check holds it: every reference pin must lie over ``cap_ref``'s span, and the input registers within
+20 um of their pins.
+
+``cap_obs`` stands MY at the west edge for the same reason: its channel lies between its pins and the back of
+``spec_ref``, next to the FFT channel. ``corr`` stands R0 at the east edge where ``corr_pow`` stood, and the
+accumulator keeps its cells between ``corr``'s pins and the solver, under the spectra RAMs that it reads. The
+solver and the accumulator share one channel from x 18.9 to 103.9, which release 1.4 split at ``corr_ref``.
+Each channel is judged at placement against section Compact derivative's rule of at most 70% placed density,
+and the channel in front of each 522-pin face is the new risk: 266 RAM inputs on one 84 um face, each needing
+about 55 ps of hold, against 148 inputs on two faces in release 1.4's capture channels.
+
+Clock tree
+~~~~~~~~~~
+
+Eight RAM gates take the place of release 1.5's fifteen, each hung as in section Low-power build on the net
+that drives the leaf buffer nearest its macro among its wrapper's registers and sized to ICGx8DC. Insertion
+delay (at most 350 ps) and skew (at most 80 ps) at SS hold over every flop and SRAM clock pin, and the clock
+report lists each macro's and each gate's arrival at SS and FF. Hold between the macros and the flops is
+closed at both corners. A hold miss that the layout's stages leave on a scan hop is mended at its cause (chain
+order, spare placement or the hop's clocks) rather than by the post-route stage's margins.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The sign-off adds the specification's 3 mW for each SRAM instance, so the fixed part falls from 45 to 24 mW.
+That follows from counting per instance, not from a modeled saving: a 256 x 256 macro would draw more per
+access than a 256 x 64 in a real memory. Each macro's Liberty gives its clock pin the same energy an edge
+whatever its size (1.345 pJ), so the clock pins' power follows the number of accesses. Per capture, each
+stream's RAM takes 256 writes instead of 1,024, and the correlation RAM one access per bin read or write-back
+instead of two RAMs each busy in every count.
+
+================================================  ===========  ===============
+Group                                             Release 1.5  Expected
+================================================  ===========  ===============
+SRAMs, the specification's estimate (3 mW each)   45.00        24.00
+SRAMs, clock pins                                 6.94         about 6.5
+SRAMs, leakage (0.129 mW each)                    1.93         1.03
+logic: sequential, clock network, combinational   12.19        about 12.5
+total                                             66.06        about 44
+================================================  ===========  ===============
+
+The 24 mW and the total rest on the per-instance estimate; they are not a saving that a real memory would show.
+
 Formal properties
 -----------------
 
