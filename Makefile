@@ -290,6 +290,7 @@ include flow/compact.mk
 # Release 1.5
 include flow/lowpower.mk
 include flow/wideram.mk
+include flow/ram_clock_netlist.mk
 
 # Timing correlation with the sign-off
 include flow/correlation.mk
