@@ -291,6 +291,7 @@ include flow/compact.mk
 include flow/lowpower.mk
 include flow/wideram.mk
 include flow/ram_clock_netlist.mk
+include flow/skew_pair.mk
 
 # Timing correlation with the sign-off
 include flow/correlation.mk
