@@ -581,6 +581,24 @@ constraints do, and put no derate on their checks. Without the derates the clock
 block's own derates, 5% on cells and nets and 10% on the three SRAM masters (``fakeram_256x64``,
 ``fakeram7_256x34`` and ``fakeram_256x128``), which have typical views only. Both constraint files set them.
 
+The clock arrival that the stand-alone constraints carry is the mean, over a clock's rising-edge registers,
+of each register's midpoint between its early and late arrival. The clk registers include the 15 SRAM clock
+pins, since the timer does not count the kit's SRAMs as macros; in shift mode release 1.5's RAM gates stop
+those pins, and they drop out. The pins move the mean by 0.03 ps at most. The figures below were measured
+again on each release's final layout and extraction, in functional mode with the constraints that the
+hand-off flow measures from; the means with the SRAM pins equal those in the views to the fourth decimal.
+
+=============  ===================  ===================  ===================  ===================
+Release        SS, with SRAMs (ps)  SS, flops only (ps)  FF, with SRAMs (ps)  FF, flops only (ps)
+=============  ===================  ===================  ===================  ===================
+1.0            200.835              200.832              125.617              125.613
+1.1            200.927              200.924              125.674              125.670
+1.2            204.243              204.235              128.058              128.050
+1.3            204.277              204.269              128.079              128.071
+1.4            204.339              204.337              131.304              131.298
+1.5            199.548              199.522              126.816              126.799
+=============  ===================  ===================  ===================  ===================
+
 *Release 1.1* records the checks of these views. The abstract had the die's size, a pin for each of the 203
 ports with the netlist's direction, the supply pins on M8 and M9 and the obstruction on M1 to M7. Each timing
 view, timed in a wrapper, agreed with the routed block at its mode and corner on every clocked port within

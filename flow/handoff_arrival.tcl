@@ -17,10 +17,12 @@ read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
 # Measure each clock's registers
-# The mean runs over the rising-edge registers, macros and clock gates left out, of each register's midpoint
-# between its early and late arrival. The project's constraints count the budgets from the clock pin of the
-# register nearest that mean, late for a launch outside and early for a capture outside, so that register and
-# its two arrivals are written too.
+# The mean runs over the rising-edge registers, clock gates left out, of each register's midpoint between its
+# early and late arrival. The SRAM clock pins count among the registers: the timer's is_macro is false for the
+# kit's SRAMs, so the macro test below leaves none out. Counting them moves the clk mean by 0.03 ps at most
+# against the flops alone (TEABERRY-ORX integration notes, section Hand-off views). The project's constraints
+# count the budgets from the clock pin of the register nearest that mean, late for a launch outside and early
+# for a capture outside, so that register and its two arrivals are written too.
 set out [open $::env(STAGE_ARRIVAL) w]
 foreach clock {clk pclk} {
   set clock_object [get_clocks $clock]
