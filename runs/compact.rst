@@ -85,24 +85,29 @@ scan-shift four-state``)::
   utilization           69.9% (cells, taps and macros over the core); standard cells alone 30.5% of the core
   starting utilization  64.7% (49862 cells and macros of the synthesized netlist, 17700 um2, over the core)
 
-The floorplan check passed on the placed and on the final layout. Its densities, over each region's rows:
+The floorplan check passed on the final layout, and on an earlier placement; it was not run on the placement
+that the build holds. Cell density over each region's rows:
 
 ==============================  ==========  ==========
 Region                          Placed      Final
 ==============================  ==========  ==========
-observation capture channel     45.9%       55.0%
-FFT channel                     47.0%       54.9%
-reference capture channel       47.3%       59.8%
-solver channel                  55.6%       59.1%
-accumulator channel             54.1%       53.7%
-stream band                     55.5%       55.2%
-under ``weight``                45.9%       39.8%
+observation capture channel     44.8%       55.0%
+FFT channel                     52.0%       54.9%
+reference capture channel       46.8%       59.8%
+solver channel                  57.9%       59.1%
+accumulator channel             50.5%       53.7%
+stream band                     53.7%       55.2%
+under ``weight``                39.6%       39.8%
 ==============================  ==========  ==========
 
-The placed column is run A1's. Neither the band nor a capture channel came near the review's 70%, so the
-capture channels kept their width. The FIR did not stay in the band: in A2's global route 950 um2 of it lay in
-the band and 919 um2 in the solver channel, with the solver partly under ``weight`` and partly in the
-accumulator channel. Timing did not suffer from it. The scan shift passed through all eight chains, and the
+Both columns are of the layout that the build folder holds for release 1.4, from the sign-off build of commit
+``748fff4``: the placed column is its placement (``build/compact/place/results/3_place.odb``, by region of the
+plan with ``make GRADE=compact place-regions``, ``flow/density_plan.tcl``), and the final column its final
+layout's floorplan check. The placed column once gave an earlier placement's floorplan check (45.9% to 55.6%),
+from before the placement that the build holds. Neither the band nor a capture channel came near the review's
+70%, so the capture channels kept their width. The FIR did not stay in the band: in A2's global route 950 um2
+of it lay in the band and 919 um2 in the solver channel, with the solver partly under ``weight`` and partly in
+the accumulator channel. Timing did not suffer from it. The scan shift passed through all eight chains, and the
 four-state check passed on the RTL and on the final netlist.
 
 Sign-off of the working build
