@@ -3,7 +3,7 @@
 POPPY ?= poppy
 STDCELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 SRAM_MODELS = $(PROJECT)/rtl/models/fakeram_256x64.v $(PROJECT)/rtl/models/fakeram7_256x34.v \
-  $(PROJECT)/rtl/models/fakeram_256x128.v
+  $(PROJECT)/rtl/models/fakeram_256x128.v $(GRADE_SRAM_MODELS)
 
 # Four-state simulation without cell timing
 # $(1) is the run's folder, $(2) the bench's top and $(3) its files and options. Every run has the same seed, and
