@@ -99,45 +99,58 @@ lowpower-properties: private PROPERTY_SOURCE = $(LOWPOWER_SOURCE)
 lowpower-properties: $(LOWPOWER_SOURCE)/design.json
 	$(every_property)
 
-# RAM clock check of the low-power build
+# RAM clock check of the builds with gated RAM clocks
 # The workload run of the bench on a copy of the build's RTL, with a counter bound into every RAM wrapper. It
 # passes where each macro gets a clock edge in exactly the cycles in which its chip enable is high, and the bench
 # passes. The copy is taken from the build's source as it stands, so that the check never remakes a source that
-# a running build reads.
-RAM_CLOCK_DIR = $(LOWPOWER_DIR)/ram_clock
+# a running build reads. GRADE=wideram checks release 1.6's eight RAMs; any other grade release 1.5's fifteen.
+RAM_CLOCK_GRADE = $(if $(filter wideram,$(GRADE)),wideram,lowpower)
+ram_clock_source_lowpower = $(LOWPOWER_SOURCE)
+ram_clock_source_wideram = $(WIDERAM_SOURCE)
+ram_clock_binds_lowpower = scripts/ram_clock/ram_clock_bind_256x128.sv
+ram_clock_binds_wideram = scripts/ram_clock/ram_clock_bind_256x256.sv
+ram_clock_rams_lowpower =
+ram_clock_rams_wideram = --rams u_cap_ref,u_cap_obs,u_spec_ref0,u_spec_obs0,u_spec_ref1,u_spec_obs1,u_corr,u_weight
+RAM_CLOCK_SOURCE = $(ram_clock_source_$(RAM_CLOCK_GRADE))
+RAM_CLOCK_SOURCE_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(RAM_CLOCK_SOURCE)))
+RAM_CLOCK_DIR = $(BUILD)/$(RAM_CLOCK_GRADE)/ram_clock
 RAM_CLOCK_DIR_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(RAM_CLOCK_DIR)))
 RAM_CLOCK_RUN = +test=workload +seed=1
 
 # Copy the build's RTL and bench into $(1), with a design description of the copy
-ram_clock_copy = test -f $(LOWPOWER_SOURCE)/design.json || { echo "ram-clock: no $(LOWPOWER_SOURCE_REL), make GRADE=lowpower lowpower-source first"; exit 1; }; \
-  echo "ram-clock: copying $(LOWPOWER_SOURCE_REL) to $(1)"; \
-  rm -rf $(1) && mkdir -p $(1) && cp -r $(LOWPOWER_SOURCE)/rtl $(LOWPOWER_SOURCE)/tb $(1)/ && \
-  $(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(1) $(1)/design.json
+ram_clock_copy = test -f $(RAM_CLOCK_SOURCE)/design.json || { echo "ram-clock: no $(RAM_CLOCK_SOURCE_REL), make GRADE=$(RAM_CLOCK_GRADE) $(RAM_CLOCK_GRADE)-source first"; exit 1; }; \
+  echo "ram-clock: copying $(RAM_CLOCK_SOURCE_REL) to $(1)"; \
+  rm -rf $(1) && mkdir -p $(1) && cp -r $(RAM_CLOCK_SOURCE)/rtl $(RAM_CLOCK_SOURCE)/tb $(1)/ && \
+  $(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(1) $(1)/design.json $(if $(filter wideram,$(RAM_CLOCK_GRADE)),&& $(PYTHON) scripts/wideram_design.py $(1)/design.json)
 
 # Simulate the workload on the copy in $(1) and judge the counts
 ram_clock_files = -I$(1)/tb \
   $$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["bench"]["files"] + design["files"]))' $(1)/design.json) \
-  $(1)/rtl/models/*.v scripts/ram_clock/ram_clock_monitor.sv $(RAM_CLOCK_RUN)
+  $(1)/rtl/models/*.v scripts/ram_clock/ram_clock_monitor.sv $(ram_clock_binds_$(RAM_CLOCK_GRADE)) $(RAM_CLOCK_RUN)
 ram_clock_run = ( echo "ram-clock: simulating $(RAM_CLOCK_RUN) on $(1)"; status=0; \
   $(call simulate,$(1),teaberry_orx_tb,$(call ram_clock_files,$(1))) || status=$$?; \
-  $(PYTHON) scripts/ram_clock/ram_clock_verdict.py $(1)/sim.log $$status | tee $(1)/verdict.txt )
+  $(PYTHON) scripts/ram_clock/ram_clock_verdict.py $(1)/sim.log $$status $(ram_clock_rams_$(RAM_CLOCK_GRADE)) | tee $(1)/verdict.txt )
 
 .PHONY: ram-clock-check ram-clock-check-fails
 ram-clock-check:
 	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/workload)
 	$(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/workload)
 
-# The check must fail on a copy whose 256 x 128 wrappers leave the gate open, and on one whose 256 x 34 wrappers
+# The check must fail on a copy whose widest wrappers leave the gate open, and on one whose 256 x 34 wrappers
 # open the gate on the unregistered chip enable, a cycle before the macro sees it. The early copy keeps equal
 # totals of edges and accesses, so only the pairing of each edge with its cycle catches it.
+ram_clock_open_file_lowpower = orx_sram_256x128.sv
+ram_clock_open_file_wideram = orx_sram_256x256.sv
+ram_clock_open_rams_lowpower = u_corr_pow, u_corr_ref
+ram_clock_open_rams_wideram = u_cap_ref, u_cap_obs, u_corr
 ram-clock-check-fails:
 	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/gate_open)
-	grep -q '^    .enable      (macro_ce),$$' $(RAM_CLOCK_DIR)/gate_open/rtl/orx_sram_256x128.sv
-	sed -i "s/^    .enable      (macro_ce),$$/    .enable      (1'b1),/" $(RAM_CLOCK_DIR)/gate_open/rtl/orx_sram_256x128.sv
+	grep -q '^    .enable      (macro_ce),$$' $(RAM_CLOCK_DIR)/gate_open/rtl/$(ram_clock_open_file_$(RAM_CLOCK_GRADE))
+	sed -i "s/^    .enable      (macro_ce),$$/    .enable      (1'b1),/" $(RAM_CLOCK_DIR)/gate_open/rtl/$(ram_clock_open_file_$(RAM_CLOCK_GRADE))
 	if $(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/gate_open); then \
 	  echo "ram-clock-check-fails: the check passed RAMs whose gate is always open"; exit 1; fi
-	grep -qx "ram_clock: edges exceed accesses at u_corr_pow, u_corr_ref" $(RAM_CLOCK_DIR)/gate_open/verdict.txt
-	echo "ram-clock-check-fails: the check failed on the open gates of u_corr_pow and u_corr_ref, as it must"
+	grep -qx "ram_clock: edges exceed accesses at $(ram_clock_open_rams_$(RAM_CLOCK_GRADE))" $(RAM_CLOCK_DIR)/gate_open/verdict.txt
+	echo "ram-clock-check-fails: the check failed on the open gates of $(ram_clock_open_rams_$(RAM_CLOCK_GRADE)), as it must"
 	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/early_clock)
 	grep -q '^    .enable      (macro_ce),$$' $(RAM_CLOCK_DIR)/early_clock/rtl/orx_sram_256x34.sv
 	sed -i "s/^    .enable      (macro_ce),$$/    .enable      (ce),/" $(RAM_CLOCK_DIR)/early_clock/rtl/orx_sram_256x34.sv

@@ -64,9 +64,3 @@ bind orx_sram_256x34 ram_clock_counter u_ram_clock (
   .macro_clk (u_macro.clk),
   .macro_ce  (u_macro.ce_in)
 );
-
-bind orx_sram_256x128 ram_clock_counter u_ram_clock (
-  .clk       (clk),
-  .macro_clk (u_macro.clk),
-  .macro_ce  (u_macro.ce_in)
-);

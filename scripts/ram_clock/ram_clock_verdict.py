@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-RAMS = [
+# RAM wrappers of release 1.5; another build names its own with --rams
+RELEASE_1_5_RAMS = [
     "u_cap_ref0", "u_cap_ref1", "u_cap_ref2", "u_cap_ref3",
     "u_cap_obs0", "u_cap_obs1", "u_cap_obs2", "u_cap_obs3",
     "u_spec_ref0", "u_spec_obs0", "u_spec_ref1", "u_spec_obs1",
@@ -18,7 +19,9 @@ LINE = re.compile(r"^ram_clock: teaberry_orx_tb\.dut\.(\w+)\.u_ram_clock " +
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("log", help="log of the simulation")
 parser.add_argument("status", type=int, help="exit status of the simulation")
+parser.add_argument("--rams", help="comma-separated RAM wrapper instances of the build (default: release 1.5's)")
 options = parser.parse_args()
+RAMS = options.rams.split(",") if options.rams else RELEASE_1_5_RAMS
 
 # Read the counters and the bench's result
 counts = {}

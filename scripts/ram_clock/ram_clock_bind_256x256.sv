@@ -1,0 +1,6 @@
+// RAM clock counter on the 256 x 256 wrappers
+bind orx_sram_256x256 ram_clock_counter u_ram_clock (
+  .clk       (clk),
+  .macro_clk (u_macro.clk),
+  .macro_ce  (u_macro.ce_in)
+);
