@@ -1078,10 +1078,12 @@ delayed by the read's three cycles to meet it. Each capture RAM therefore still 
 cycle, the butterfly gets the same operand in the same cycle as in release 1.5, and the update keeps its
 25,769 cycles. The inverse transform reads the weights RAM as before.
 
-The sequencer starts the forward transform once both captures have taken their last sample. The last word is
-written in the cycle after sample 2,047 is taken, and the first stage-0 read comes four cycles after that
-write, on a different word (word 0 of frame 0 against word 255), so the capture's last write and the
-transform's first read never meet in a cycle, under ``auto_update`` included.
+The sequencer starts the forward transform once both captures have taken their last sample. The capture
+issues the last word's write with sample 2,047 of the later stream, and the macro writes word 255 two cycles
+after that sample is taken, in the cycle in which the sequencer sees the capture done. With ``auto_update``
+the update starts there, the transform starts one cycle later and issues count 0 in the next, and the macro
+reads word 0 four cycles after the last write. The capture's last write and the transform's first read
+therefore never meet in a cycle, and they address different words.
 
 Correlation word
 ~~~~~~~~~~~~~~~~
@@ -1095,13 +1097,18 @@ one count, so that both halves are written together from one 256-bit write word.
 16 = 528 cycles. Frame 0 writes both halves without reading. The solver reads both halves of a bin in one
 access, as it read both RAMs at one address in one cycle before.
 
-======================  ==========================  ===========================================
-Pass of frame f > 0     Access in the cycle         Address
-======================  ==========================  ===========================================
-read count              read of bin k               k, in the mirror-pair order of the pass
-write-back count        write of bin k, both halves k, read two counts earlier
-frame 0                 write of bin k, both halves k, no read
-======================  ==========================  ===========================================
+==================  =======================================  ================================================
+Counts of a pass    Request to ``corr``                      Bin
+==================  =======================================  ================================================
+odd, 5 to 515       read of the whole word (frames 1 to 7)   p = (count - 5) / 2 in the pass's order 0, 128,
+                                                             1, 255, 2, 254 and so on
+even, 10 to 520     write-back of both halves                the bin read five counts earlier; in frame 0
+                                                             the same order without a read
+==================  =======================================  ================================================
+
+The wrapper's registers put each request two cycles later at the macro, so the macro reads on one cycle and
+writes on the next. A pass makes 512 accesses (256 in frame 0). The reference half's new sum is added in the
+write-back count from the read word, which the wrapper's read register still holds.
 
 Floorplan
 ~~~~~~~~~
