@@ -80,8 +80,10 @@ include tools/flow.mk
 include flow/eco.mk
 
 # Macros of the wide-memory derivative
+# The 256 x 256 macro's model comes with the build's patch, so the netlist simulations read it from the copy.
 ifeq ($(GRADE),wideram)
 SRAM_NAMES = $(WIDERAM_SRAM_NAMES)
+GRADE_SRAM_MODELS = $(WIDERAM_SOURCE)/rtl/models/fakeram7_256x256.v
 endif
 
 # No clock-class cell on a data or scan path: the derivative and the low-power build bar the clock inverters from
@@ -352,8 +354,9 @@ $(FECO_REPAIR_DIR)/$(TOP).gds: $(FECO_REPAIR_DIR).sha256
 functional-eco: $(FECO_REPAIR_DIR)/$(TOP).gds
 
 # Clock tree at SS and FF: insertion, skew and the arrival at each SRAM
-# Release 1.5 clocks every SRAM through a gate, and its report fails on a macro without one.
+# Releases 1.5 and 1.6 clock every SRAM through a gate, and their reports fail on a macro without one.
 clock_report_gates_lowpower = STAGE_SRAM_GATES=1
+clock_report_gates_wideram = STAGE_SRAM_GATES=1
 clock-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
 	$(clock_report_gates_$(LAYOUT)) $(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
@@ -372,6 +375,7 @@ clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 # The derivative's report also gives the starting utilization, from the synthesized netlist's cells and macros,
 # and fails on any clock-class cell.
 physical_start_lowpower = $(physical_start_compact)
+physical_start_wideram = $(physical_start_compact)
 physical_start_compact = STAGE_START_AREA="$$($(PYTHON) scripts/netlist_area.py $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(SRAM_LEFS))" \
   STAGE_NO_CLOCK_CELLS=1
 physical-report: $(LAYOUT_DIR)/$(TOP).gds
@@ -392,10 +396,10 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
 
 # Sign-off
-# The six layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
+# The seven layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
 # functional ECO of release 1.1 on it, the speed grade of release 1.2 in its own folder, the metal-only ECO of
-# release 1.3 on the grade, and the compact derivative of release 1.4 and the low-power build of release 1.5 in
-# folders of their own. Each is signed off with its own configuration, and the project's own checks run on
+# release 1.3 on the grade, and the compact derivative of release 1.4, the low-power build of release 1.5 and the
+# wide-memory derivative of release 1.6 in folders of their own. Each is signed off with its own configuration, and the project's own checks run on
 # each (the scan shift and the four-state check simulate its final netlist). Every check runs, and the target
 # fails where any fails or a verdict is not SIGNOFF PASS, but for releases 1.2 and 1.3, whose verdict may be
 # SIGNOFF OPEN on rows that tb/pending lists as faults of the sign-off command ('tool:'), with their stand-ins run
@@ -407,6 +411,7 @@ GRADE_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast
 METAL_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast-eco
 COMPACT_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-compact
 LOWPOWER_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-lowpower
+WIDERAM_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-wideram
 OWN_CHECKS = clock-report physical-report scan-shift four-state
 # Checks that stand in for sign-off items listed with 'tool:' in tb/pending
 GRADE_STAND_INS = netlist-bench grade-source-check
@@ -416,8 +421,10 @@ METAL_STAND_INS = netlist-bench metal-mutants
 # Checks of release 1.4 beyond the own checks: its floorplan check on the final layout
 COMPACT_CHECKS = check-floorplan-final
 # Checks of release 1.5 beyond the own checks: its floorplan check on the final layout, and the clock edges of
-# each RAM against its accesses in the RTL's workload run
-LOWPOWER_CHECKS = check-floorplan-final ram-clock-check
+# each RAM against its accesses in the workload run on the RTL and on the final netlist
+LOWPOWER_CHECKS = check-floorplan-final ram-clock-check ram-clock-netlist
+# Checks of release 1.6 beyond the own checks: the same three on its layout, RTL and final netlist
+WIDERAM_CHECKS = check-floorplan-final ram-clock-check ram-clock-netlist
 RECORD ?= 0
 signoff_record_1 = --record
 signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
@@ -470,6 +477,15 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	tail -1 $(BUILD)/reports_lowpower/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-lowpower"; \
 	for check in $(OWN_CHECKS) $(LOWPOWER_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=lowpower || failed="$$failed $$check-lowpower"; done; \
+	echo "signoff: release 1.6, the wide-memory derivative"; \
+	$(MAKE) --no-print-directory GRADE=wideram eco wideram-source-check || failed="$$failed build-wideram"; \
+	mkdir -p $(BUILD)/reports_wideram; \
+	$(MAKE) --no-print-directory GRADE=wideram wideram-power-check || failed="$$failed power-sources-wideram"; \
+	signoff run signoff/$(TOP)_wideram.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(WIDERAM_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_wideram/signoff.log || true; \
+	tail -1 $(BUILD)/reports_wideram/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-wideram"; \
+	for check in $(OWN_CHECKS) $(WIDERAM_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=wideram || failed="$$failed $$check-wideram"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every verdict and every own check passed (see above for releases 1.2 and 1.3)"
 
