@@ -99,6 +99,14 @@ lowpower-properties: private PROPERTY_SOURCE = $(LOWPOWER_SOURCE)
 lowpower-properties: $(LOWPOWER_SOURCE)/design.json
 	$(every_property)
 
+# The same sets on release 1.6's copy, whose patch changes the capture, the forward transform's source read, the
+# accumulator and the RAM wrappers, none of which a set reads
+.PHONY: wideram-properties
+wideram-properties: private PROPERTY_DIR = $(WIDERAM_DIR)/properties
+wideram-properties: private PROPERTY_SOURCE = $(WIDERAM_SOURCE)
+wideram-properties: $(WIDERAM_SOURCE)/design.json
+	$(every_property)
+
 # RAM clock check of the builds with gated RAM clocks
 # The workload run of the bench on a copy of the build's RTL, with a counter bound into every RAM wrapper. It
 # passes where each macro gets a clock edge in exactly the cycles in which its chip enable is high, and the bench
