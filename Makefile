@@ -294,6 +294,7 @@ include flow/lowpower.mk
 include flow/wideram.mk
 include flow/ram_clock_netlist.mk
 include flow/skew_pair.mk
+include flow/wideram_formal.mk
 
 # Timing correlation with the sign-off
 include flow/correlation.mk
