@@ -77,6 +77,20 @@ lowpower-lef-pins-fails:
 	  echo "lowpower-lef-pins-fails: a moved pin passed"; exit 1; fi
 	echo "lowpower-lef-pins-fails: the comparison failed on a moved pin, as it must"
 
+# Release 1.6 replaces release 1.5 in release 1.4's place, so its abstract must have release 1.4's size and pins too
+.PHONY: wideram-lef-pins wideram-lef-pins-fails
+wideram-lef-pins:
+	$(PYTHON) scripts/lef_pins.py $(BUILD)/handoff_compact/$(TOP).lef $(BUILD)/handoff_wideram/$(TOP).lef
+
+# The comparison must fail on a copy of release 1.6's abstract with one pin moved by one track
+wideram-lef-pins-fails:
+	mkdir -p $(WIDERAM_DIR)/lef_bad
+	awk '/^  PIN ref_i\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" { printf "        RECT %.3f %s %.3f %s ;\n", $$2 + 0.054, $$3, $$4 + 0.054, $$5; pin = 0; moved = 1; next } \
+	  { print } END { exit !moved }' $(BUILD)/handoff_wideram/$(TOP).lef > $(WIDERAM_DIR)/lef_bad/$(TOP).lef
+	if $(PYTHON) scripts/lef_pins.py $(BUILD)/handoff_compact/$(TOP).lef $(WIDERAM_DIR)/lef_bad/$(TOP).lef; then \
+	  echo "wideram-lef-pins-fails: a moved pin passed"; exit 1; fi
+	echo "wideram-lef-pins-fails: the comparison failed on a moved pin, as it must"
+
 # Flow power estimate of a stage's layout, to steer by: STAGE=place, grt or eco
 POWER_ESTIMATE_STAGE ?= grt
 power_estimate_db_place = $(PLACE_DIR)/results/3_place.odb
@@ -109,7 +123,8 @@ wideram-properties: $(WIDERAM_SOURCE)/design.json
 
 # RAM clock check of the builds with gated RAM clocks
 # The workload run of the bench on a copy of the build's RTL, with a counter bound into every RAM wrapper. It
-# passes where each macro gets a clock edge in exactly the cycles in which its chip enable is high, and the bench
+# passes where each macro gets a clock edge in exactly the cycles in which its chip enable is high, each RAM takes
+# the accesses that the specification's schedule gives for the run's one capture and update, and the bench
 # passes. The copy is taken from the build's source as it stands, so that the check never remakes a source that
 # a running build reads. GRADE=wideram checks release 1.6's eight RAMs; any other grade release 1.5's fifteen.
 RAM_CLOCK_GRADE = $(if $(filter wideram,$(GRADE)),wideram,lowpower)
@@ -117,8 +132,8 @@ ram_clock_source_lowpower = $(LOWPOWER_SOURCE)
 ram_clock_source_wideram = $(WIDERAM_SOURCE)
 ram_clock_binds_lowpower = scripts/ram_clock/ram_clock_bind_256x128.sv
 ram_clock_binds_wideram = scripts/ram_clock/ram_clock_bind_256x256.sv
-ram_clock_rams_lowpower =
-ram_clock_rams_wideram = --rams u_cap_ref,u_cap_obs,u_spec_ref0,u_spec_obs0,u_spec_ref1,u_spec_obs1,u_corr,u_weight
+ram_clock_rams_lowpower = --schedule release-1.5
+ram_clock_rams_wideram = --rams u_cap_ref,u_cap_obs,u_spec_ref0,u_spec_obs0,u_spec_ref1,u_spec_obs1,u_corr,u_weight --schedule release-1.6
 RAM_CLOCK_SOURCE = $(ram_clock_source_$(RAM_CLOCK_GRADE))
 RAM_CLOCK_SOURCE_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(RAM_CLOCK_SOURCE)))
 RAM_CLOCK_DIR = $(BUILD)/$(RAM_CLOCK_GRADE)/ram_clock
@@ -144,9 +159,11 @@ ram-clock-check:
 	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/workload)
 	$(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/workload)
 
-# The check must fail on a copy whose widest wrappers leave the gate open, and on one whose 256 x 34 wrappers
-# open the gate on the unregistered chip enable, a cycle before the macro sees it. The early copy keeps equal
-# totals of edges and accesses, so only the pairing of each edge with its cycle catches it.
+# The check must fail on a copy whose widest wrappers leave the gate open, on one whose 256 x 34 wrappers open
+# the gate on the unregistered chip enable, a cycle before the macro sees it, and on one whose 256 x 64 wrappers
+# hold their chip enable high. The early copy keeps equal totals of edges and accesses, so only the pairing of
+# each edge with its cycle catches it. In the last copy every edge has its access, and only the schedule
+# catches it; no output at the ports changes.
 ram_clock_open_file_lowpower = orx_sram_256x128.sv
 ram_clock_open_file_wideram = orx_sram_256x256.sv
 ram_clock_open_rams_lowpower = u_corr_pow, u_corr_ref
@@ -166,6 +183,13 @@ ram-clock-check-fails:
 	  echo "ram-clock-check-fails: the check passed RAMs clocked a cycle early"; exit 1; fi
 	grep -qx "ram_clock: edges without an access at u_spec_ref0, u_spec_obs0, u_spec_ref1, u_spec_obs1" $(RAM_CLOCK_DIR)/early_clock/verdict.txt
 	echo "ram-clock-check-fails: the check failed on u_spec_ref0, u_spec_obs0, u_spec_ref1 and u_spec_obs1 clocked a cycle early, as it must"
+	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/always_enabled)
+	grep -q '^      ce_q <= ce;$$' $(RAM_CLOCK_DIR)/always_enabled/rtl/orx_sram_256x64.sv
+	sed -i "s/^      ce_q <= ce;$$/      ce_q <= 1'b1;/" $(RAM_CLOCK_DIR)/always_enabled/rtl/orx_sram_256x64.sv
+	if $(call ram_clock_run,$(RAM_CLOCK_DIR_REL)/always_enabled); then \
+	  echo "ram-clock-check-fails: the check passed 256 x 64 RAMs enabled in every cycle"; exit 1; fi
+	grep -q "^ram_clock: accesses off the schedule at .*u_weight$$" $(RAM_CLOCK_DIR)/always_enabled/verdict.txt
+	echo "ram-clock-check-fails: the check failed on the 256 x 64 RAMs enabled in every cycle, whose gates follow the enable, as it must"
 
 # Pins of release 1.4
 # The committed table must equal one written afresh from release 1.4's rebuilt layout.

@@ -20,8 +20,32 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("log", help="log of the simulation")
 parser.add_argument("status", type=int, help="exit status of the simulation")
 parser.add_argument("--rams", help="comma-separated RAM wrapper instances of the build (default: release 1.5's)")
+parser.add_argument("--schedule", choices=["release-1.5", "release-1.6"],
+                    help="also hold each RAM's accesses to the schedule of the build's one capture and update")
 options = parser.parse_args()
 RAMS = options.rams.split(",") if options.rams else RELEASE_1_5_RAMS
+
+# Accesses of one capture and update, from the specification's schedule
+# The workload run captures once and updates once. A 256-point transform has 8 stages of 256 accesses to each
+# RAM of its pair, and a capture of 2,048 samples is read once by stage 0 of the eight forward frames.
+FRAMES = 8
+BINS = 256
+SPECTRA_A = (FRAMES + 1) * 8 * BINS                      # stages 0 to 7 of each forward frame and of the inverse
+SPECTRA_B = FRAMES * (7 * BINS + BINS) + 7 * BINS + 3    # stages 1 to 7, the accumulator's reads, the inverse's
+                                                         # stages 1 to 7 and the three tap-pair loads
+CORRELATION = BINS + (FRAMES - 1) * 2 * BINS + 2 * BINS  # frame 0 writes, read and write-back in frames 1 to 7,
+                                                         # the solver's summing and solving reads
+WEIGHT = 2 * BINS                                        # the solver's writes and the inverse's reads
+SCHEDULE = {
+    "release-1.5": dict(
+        {f"u_cap_{stream}{index}": (2048 // 2 + 2048) // 4 for stream in ("ref", "obs") for index in range(4)},
+        u_spec_ref0=SPECTRA_A, u_spec_obs0=SPECTRA_A, u_spec_ref1=SPECTRA_B, u_spec_obs1=SPECTRA_B,
+        u_corr_pow=CORRELATION, u_corr_ref=CORRELATION, u_weight=WEIGHT),
+    "release-1.6": dict(
+        u_cap_ref=2048 // 8 + 2048, u_cap_obs=2048 // 8 + 2048,
+        u_spec_ref0=SPECTRA_A, u_spec_obs0=SPECTRA_A, u_spec_ref1=SPECTRA_B, u_spec_obs1=SPECTRA_B,
+        u_corr=CORRELATION, u_weight=WEIGHT),
+}
 
 # Read the counters and the bench's result
 counts = {}
@@ -77,6 +101,17 @@ if unpaired_edges:
 if unpaired_accesses:
     faults.append(f"accesses without an edge at {', '.join(unpaired_accesses)}")
 
+# Hold each RAM to the schedule, where one is given
+if options.schedule:
+    schedule = SCHEDULE[options.schedule]
+    if set(schedule) != set(RAMS):
+        faults.append(f"the schedule of {options.schedule} names other RAMs than the build")
+    off_schedule = [ram for ram, count in counts.items() if ram in schedule and count["accesses"] != schedule[ram]]
+    for ram in off_schedule:
+        print(f"ram_clock: {ram} has {counts[ram]['accesses']} accesses, the schedule {schedule[ram]}")
+    if off_schedule:
+        faults.append(f"accesses off the schedule at {', '.join(off_schedule)}")
+
 # The workload reads every RAM, so a RAM that it never accesses points to a broken count
 if idle:
     faults.append(f"no access at {', '.join(idle)}")
@@ -91,5 +126,6 @@ if faults:
     print("ram_clock: FAIL")
     sys.exit(1)
 total = sum(count["edges"] for count in counts.values())
-print(f"ram_clock: PASS, {len(counts)} RAMs, {total} macro edges, each in a cycle with the macro's chip enable high, "
+held = f", each RAM's accesses as the schedule of {options.schedule} gives them" if options.schedule else ""
+print(f"ram_clock: PASS, {len(counts)} RAMs, {total} macro edges, each in a cycle with the macro's chip enable high{held}, "
       "and the bench passed")
