@@ -83,7 +83,9 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ni {R0 MY}} { fail "[$inst getName] is turned [$inst getOrient]" }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { fail "[$inst getName] is not fixed" }
 }
-if {$macros != 15} { fail "$macros macros, not 15" } else { pass "15 macros, fixed, in R0 or MY" }
+# A build with fewer SRAMs gives their count in STAGE_SRAM_COUNT.
+set macro_count [expr {[info exists ::env(STAGE_SRAM_COUNT)] ? $::env(STAGE_SRAM_COUNT) : 15}]
+if {$macros != $macro_count} { fail "$macros macros, not $macro_count" } else { pass "$macro_count macros, fixed, in R0 or MY" }
 
 # Supplies
 set open_pins 0

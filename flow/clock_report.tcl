@@ -3,7 +3,9 @@
 # The specification's targets at SS, in ps
 set insertion_limit 350.0
 set skew_limit 80.0
-set macro_count 15
+
+# SRAMs of the layout: 15, or the count that STAGE_SRAM_COUNT gives for a build with fewer
+set macro_count [expr {[info exists ::env(STAGE_SRAM_COUNT)] ? $::env(STAGE_SRAM_COUNT) : 15}]
 
 set corner $::env(STAGE_CORNER)
 set judged [expr {$corner eq "slow"}]
