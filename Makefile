@@ -86,6 +86,15 @@ SRAM_NAMES = $(WIDERAM_SRAM_NAMES)
 GRADE_SRAM_MODELS = $(WIDERAM_SOURCE)/rtl/models/fakeram7_256x256.v
 endif
 
+# Layout constraints of the wide-memory derivative
+# The 256 x 256 macros' derate follows the common layout constraints, in one file that every stage reads.
+WIDERAM_FLOW_SDC = $(WIDERAM_DIR)/constraints/$(TOP).flow.sdc
+$(WIDERAM_FLOW_SDC): constraints/$(TOP).flow.sdc constraints/$(TOP)_wideram.sdc
+	mkdir -p $(@D) && cat $^ > $@
+ifeq ($(GRADE),wideram)
+FLOW_SDC = $(WIDERAM_FLOW_SDC)
+endif
+
 # No clock-class cell on a data or scan path: the derivative and the low-power build bar the clock inverters from
 # synthesis and repair, and their stages are redone when the list changes.
 ifneq ($(filter compact lowpower wideram,$(GRADE)),)
@@ -104,6 +113,9 @@ GRT_DIR = $(STAGE_ROOT)/grt
 ROUTE_DIR = $(STAGE_ROOT)/route
 FINAL_DIR = $(STAGE_ROOT)/final
 ECO_DIR = $(STAGE_ROOT)/eco
+ifeq ($(GRADE),wideram)
+$(SYNTH_DIR).sha256: | $(WIDERAM_FLOW_SDC)
+endif
 
 # Layout that the own checks, the hand-off views and the picture read
 # release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
