@@ -726,6 +726,7 @@ four_state_rtl_fast = $(GRADE_RTL_FILES)
 four_state_rtl_metal = $(METAL_RTL_FILES)
 four_state_rtl_compact = $(COMPACT_RTL_FILES)
 four_state_rtl_lowpower = $(LOWPOWER_RTL_FILES)
+four_state_rtl_wideram = $(WIDERAM_RTL_FILES)
 FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails
