@@ -408,7 +408,7 @@ def main():
         ("u_fir", "FIR"), ("u_solver", "solver"), ("u_fft", "FFT engine"),
         ("u_xspec", "cross-spectrum accumulator"), ("u_capture", "capture"), ("u_regs", "register file"),
         ("u_sequencer", "sequencer"), ("u_cap_*", "capture RAM wrappers"), ("u_spec_*", "spectra RAM wrappers"),
-        ("u_corr_*", "correlation RAM wrappers"), ("u_weight", "weight RAM wrapper"),
+        ("u_corr*", "correlation RAM wrappers"), ("u_weight", "weight RAM wrapper"),
         ("u_reset_sync", "reset synchronizer"), ("top level", "port registers and glue"),
         ("clock tree", "clkbuf on clk and pclk"), ("hold buffers", "hold*"),
         ("repair buffers", "rebuffer*, load_slew*, split*"), ("port buffers", "input*, output*"),
@@ -434,7 +434,7 @@ def main():
             return "spare cells"
         else:
             return "top level"
-        for group in ("u_cap_", "u_spec_", "u_corr_"):
+        for group in ("u_cap_", "u_spec_", "u_corr"):
             if prefix.startswith(group):
                 return group + "*"
         return prefix
@@ -705,9 +705,11 @@ def main():
     south = [box for box in boxes.values() if box[3] < middle]
     north = [box for box in boxes.values() if box[1] > middle]
     band = (max(box[3] for box in south), min(box[1] for box in north))
-    if "u_weight" not in boxes or "u_corr_ref" not in boxes:
-        raise Failure("no u_weight or u_corr_ref macro to bound the solver channel")
-    solver = (boxes["u_weight"][2], boxes["u_corr_ref"][0])
+    # The solver channel ends at the first correlation RAM east of weight: corr_ref, or release 1.6's corr
+    west_correlation = next((name for name in ("u_corr_ref", "u_corr") if name in boxes), None)
+    if "u_weight" not in boxes or west_correlation is None:
+        raise Failure("no u_weight or correlation macro to bound the solver channel")
+    solver = (boxes["u_weight"][2], boxes[west_correlation][0])
 
     def region(position):
         x, y = position
