@@ -9,6 +9,52 @@ in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
 1.1*), and from the layout and reports of that build. A figure from any other run names it.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is the wide-memory derivative of release 1.5: the same function, register map and ID (0x03) at 889
+ps, in the same outline, with the same pins and RAM clock gating, in eight SRAM instances instead of fifteen
+(*TEABERRY-ORX specification*, section Wide-memory derivative). Its figures come from the working build of
+commit ``a5fa099``, whose views ``make GRADE=wideram handoff handoff-fails`` built and checked into the build
+folder's ``handoff_wideram/``, with the same file names as the other releases.
+
+What changes for you:
+
+* The SRAM instances that memory test and repair see. There are eight:
+
+  ==============================  =================  ====================================================
+  Instance                        Macro              Words of a memory test
+  ==============================  =================  ====================================================
+  ``u_cap_ref``, ``u_cap_obs``    fakeram7_256x256   capture sample s in bits 32 (s mod 8) + 31 to
+                                                     32 (s mod 8) of word s / 8, one 256-point frame in
+                                                     every 32 words
+  ``u_corr``                      fakeram7_256x256   bin k at word k: the power word (P+, P-, C) in bits
+                                                     127 to 0, the reference word (R1, R2) in 255 to 128
+  ``u_spec_ref0``, 1,             fakeram7_256x34    unchanged
+  ``u_spec_obs0``, 1
+  ``u_weight``                    fakeram_256x64     unchanged
+  ==============================  =================  ====================================================
+
+  Each macro sits behind its wrapper (``u_cap_ref.u_macro`` and so on), clocked through its own gate. The
+  256 x 256 macros have no write mask, so a test writes whole words.
+* The power and the drop. Each instance draws 43.4 mW at the workload (SS, 0.63 V, 100 C) instead of 66.1 mW.
+  24 mW of it is the specification's 3 mW for each SRAM instance, which falls with the count of instances and
+  is not a modeled saving: a 256 x 256 macro would draw more per access in a real memory, so size the supply
+  from your memory vendor's figures. With release 1.4's bump plan the static drop is 3.32 mV (0.53%) on VDD and
+  3.46 mV (0.55%) on VSS, against 4.90 mV and 3.62 mV.
+* The views, netlist, SPEF and GDS, which are new files. The mean clock arrival at the clk registers is
+  195.5 ps at SS and 123.3 ps at FF (release 1.5: 199.5 ps and 126.8 ps), and at the pclk registers 70.3 ps
+  and 43.8 ps (89.2 ps and 59.4 ps). Balance your tree to the latency that release 1.6's views give.
+* The scan chains. The chains are release 1.6's own, stitched one clock domain after another: 1,237 or 1,238
+  flops on chains 0 to 6 and 84 on chain 7. Each chain inverts where its length is odd (chains 0, 1, 3 and 5),
+  since the scan flops have only an inverted output. Release 1.5's patterns do not apply.
+
+Nothing else changes: the outline (139.32 by 206.82 um), every pin's position, layer and order (release 1.6's
+abstract has release 1.4's size and pins, which ``make wideram-lef-pins`` compares), the power grid and bump
+plan, the ports and protocols, the port budgets, the reset lengths and the scan ports and modes. The block's
+setup slack is +27.8 ps at SS and its hold slack +6.0 ps at FF. It carries 603 spare cells in 67 groups, all
+free.
+
 Changes in release 1.5
 ----------------------
 

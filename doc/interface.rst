@@ -285,3 +285,8 @@ Release 1.5 is release 1.4 with a clock gate in front of each SRAM, built again 
 outline and pin positions. Its ports, their timing, the registers and ``ID`` (0x03) are those of release 1.4.
 Its scan chains are its own again, on the same ports and clocks and with the same polarity, so release 1.4's
 scan patterns do not apply to it.
+
+Release 1.6 is release 1.5 with eight SRAM instances instead of fifteen, built again from synthesis in release
+1.4's outline and pin positions. Its ports, their timing, the registers and ``ID`` (0x03) are those of release
+1.5, and so is every output at the ports. Its scan chains are its own, on the same ports and clocks, with the
+lengths and order that its stitch gives, so release 1.5's scan patterns do not apply to it.

@@ -1,11 +1,96 @@
 TEABERRY-ORX releases
 =====================
 
-TEABERRY-ORX is one design in six releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
+TEABERRY-ORX is one design in seven releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
 revision 0x02, is a functional ECO on release 1.0's routed database. Release 1.2 is the 1.2288 GHz speed grade
 of release 1.1, and release 1.3, revision 0x03, is a metal-only ECO on release 1.2. Release 1.4 is the compact
-derivative of revision 0x03 at 889 ps, and release 1.5 its low-power build. Releases 1.0, 1.1, 1.4 and 1.5 are
-signed off, and releases 1.2 and 1.3 are not. The README sets the targets of every release side by side.
+derivative of revision 0x03 at 889 ps, release 1.5 its low-power build, and release 1.6 its wide-memory
+derivative with eight SRAMs. Releases 1.0, 1.1, 1.4 and 1.5 are signed off, release 1.6's working build passed
+every sign-off check but the record check, and releases 1.2 and 1.3 are not signed off. The README sets the targets of releases 1.0, 1.1, 1.4, 1.5 and 1.6 side by side; the table below holds
+every release.
+
+======================================  =============  =============  =============  =============  =============  =============  =============
+Target                                  Release 1.0    Release 1.1    Release 1.2    Release 1.3    Release 1.4    Release 1.5    Release 1.6
+======================================  =============  =============  =============  =============  =============  =============  =============
+update cycles, at most 48,000           25,769         25,769         25,769         25,769         25,769         25,769         25,769
+stream latency, at most 10 cycles       8              8              8              8              8              8              8
+stream rate, valid every cycle, 100%    100%           100%           100%           100%           100%           100%           100%
+setup slack, SS and FF, 0 or more       +21.9 ps       +21.9 ps       +19.4 ps       +18.0 ps       +23.3 ps       +24.7 ps       +27.8 ps
+hold slack, SS and FF, 0 or more        +4.3 ps        +4.3 ps        +3.0 ps        +3.0 ps        +3.0 ps        +7.5 ps        +6.0 ps
+insertion delay at SS, at most 350 ps   226.0 ps       226.1 ps       232.3 ps       232.4 ps       236.6 ps       252.3 ps       221.0 ps
+clock skew at SS, at most 80 ps         18.8 ps        18.8 ps        21.4 ps        21.4 ps        25.7 ps        49.8 ps        24.9 ps
+hold buffers, under 10% of area         4.58%          4.57%          4.45%          4.45%          4.39%          5.69%          3.65%
+SLVT share of cells, at most 32%        9.77%          9.76%          6.85%          6.85%          3.54%          5.26%          6.41%
+static IR drop, at most 2%              1.46%, 1.40%   1.46%, 1.40%   1.54%          1.54%          1.10%, 0.82%   0.78%, 0.58%   0.53%, 0.55%
+power at the workload, at most 72 mW    104.9 mW       104.9 mW       110.3 mW       110.3 mW       104.8 mW       66.1 mW        43.4 mW (a)
+die area, at most 34,420 um2            34,419.9 um2   34,419.9 um2   34,419.9 um2   34,419.9 um2   28,814 um2     28,814 um2     28,814 um2
+utilization at start (final), 54%       54%            54% (58.4%)    54% (59.1%)    54%            64.7% (69.9%)  64.7% (70.4%)  64.8% (69.9%)
+logic cells, about 50,000               49,934         49,661         not recorded   not recorded   49,703         49,693         50,329
+synthesized cells, at most 100,000      50,167         49,867         52,051         51,822         49,847         49,860         50,535
+router violations, DRC markers, 0       0, 0           0, 0           0, 0           0, 0           0, 0           0, 0           0, 0
+sign-off, SIGNOFF PASS                  SIGNOFF PASS   SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN   SIGNOFF PASS   SIGNOFF PASS   FAIL (record)
+ECO: start cells moved or resized, 0    n/a            0              n/a            0              n/a            n/a            n/a
+ECO: cells added, at most 142           n/a            129            n/a            0              n/a            n/a            n/a
+======================================  =============  =============  =============  =============  =============  =============  =============
+
+Releases 1.0, 1.1, 1.4 and 1.5 run at 889 ps, releases 1.2 and 1.3 at 813.8 ps, and release 1.6 at 889 ps. Each
+column names its source in the README and in the release's section below; (a) marks release 1.6's power, whose
+SRAM part is the specification's 3 mW for each of its eight instances. Release 1.3's frozen check allows no
+cell added, removed, moved or resized and at most 114 rerouted nets (61 were).
+
+Release 1.6, the wide-memory derivative
+---------------------------------------
+
+Release 1.6 replaces release 1.5 on the chip with the same function (revision 0x03, ID 0x03), outline, pin
+positions, power connections, RAM clock gating and targets, in eight SRAM instances instead of fifteen, for
+SoCs whose memory test and repair cost grows with the number of instances. Each stream's four capture RAMs
+become one 256 x 256 macro holding eight samples a word, and the two correlation RAMs one 256 x 256 macro
+holding both words of a bin (*TEABERRY-ORX specification*, section Wide-memory derivative, reviewed as design
+review cases 47 to 49 before the RTL change). The accumulator reads and writes each bin once as one word, since
+the two RAMs it replaced were busy in the same counts. The RTL is release 1.5's with ``wideram/rtl.patch``, and
+the locked bench takes one more patch, ``wideram/tb.patch``, whose checks of the capture's word layout at the
+ports (valid gaps at every lane, aborts and core resets with a partial word staged, back-to-back captures) were
+written from the specification. ``make wideram-corr-access`` proves that the accumulator takes one correlation
+access a cycle and fails on release 1.5's.
+
+``make GRADE=wideram eco`` builds it from synthesis in ``build/wideram/`` with its own floorplan, placement and
+clock tree scripts in ``flow/wideram/`` and release 1.4's pins from the same table as release 1.5. The
+reference pins stand over ``cap_ref``, an exception that its floorplan check holds. The trace of release 1.5's
+skew found the RAM gates, hung on the tree after it was built, loading weak branch buffers (run record *Skew of
+the low-power build*), so release 1.6 builds the tree with the gates counted, and its skew is 24.9 ps against
+49.8 ps. Its chains are stitched one clock domain after another, which left no hold miss for the post-route
+stage (run record *Wide-memory derivative*).
+
+Power is 43.4 mW at the workload against release 1.5's 66.1 mW. The sign-off counts the specification's 3 mW
+for each SRAM instance, so the fixed part falls from 45 to 24 mW. That follows from the count of instances, not
+from a modeled saving: a 256 x 256 macro would draw more per access than a 256 x 64 in a real memory. 21.9 mW of
+the 22.6 mW difference is the estimate and the macros' leakage, which the kit's models give per instance (run
+record *Power recovery*, section Release 1.6).
+
+=====================================  ==================  ==================
+Figure                                 Release 1.5         Release 1.6
+=====================================  ==================  ==================
+SRAM instances                         15                  8
+power at the workload (SS)             66.1 mW             43.4 mW, of which 24 mW is the
+                                                           per-instance estimate
+SRAM clock pins                        6.9 mW              6.5 mW
+setup slack at SS                      +24.7 ps            +27.8 ps
+hold slack at FF                       +7.5 ps             +6.0 ps
+insertion delay, skew at SS            252.3, 49.8 ps      221.0, 24.9 ps
+hold buffers, SLVT share               5.69%, 5.26%        3.65%, 6.41%
+static IR drop, VDD and VSS            0.78%, 0.58%        0.53%, 0.55%
+standard-cell area (sign-off)          8,497.6 um2         8,418.3 um2
+utilization at start, final            64.7%, 70.4%        64.8%, 69.9%
+=====================================  ==================  ==================
+
+Its figures come from the sign-off of the working build of commit ``a5fa099`` (run C1 of the run record
+*Wide-memory derivative*), which passed every check but its record check, since no row had been recorded for
+it, and from its hand-off views, which ``make GRADE=wideram handoff handoff-fails`` built and checked on the
+same build.
+
+Its chains are its own (1,237 or 1,238 flops on chains 0 to 6 and 84 on chain 7), its views are new files,
+and the integration notes give what changes for the chip: the SRAM instances and word layouts that memory test
+sees, the chains, the power and the drop.
 
 Release 1.5, the low-power build
 --------------------------------

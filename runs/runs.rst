@@ -45,6 +45,12 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``lowpower.rst``              final layout    +24.7     0.0       +7.5       2         0      8,498
 ``lowpower.rst``              sign-off        +24.7     0.0       +7.5       2         0      8,498
 ``release_1_5.rst``           clean clone     +24.7     0.0       +7.5       2         0      8,498
+``wideram.rst``               placement       -26.1     -96.6     +21.2      n/a       n/a    7,978
+``wideram.rst``               final layout    +20.0     0.0       -2.0       0         0      n/a
+``wideram.rst``               final layout    +20.8     0.0       +3.5       0         0      8,380
+``wideram.rst``               placement       +31.1     0.0       +3.2       n/a       n/a    n/a
+``wideram.rst``               final layout    +27.8     0.0       +6.0       0         0      8,418
+``wideram.rst``               sign-off        +27.8     0.0       +6.0       0         0      8,418
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -78,3 +84,8 @@ timer after the tree, and the final layout's rows are the post-route stage's tim
 constraints, B1's after the stage's hold repair. A1's sign-off failed the frozen pins, which B1 fixed. The
 first four rows are the working build of commit ``50a14f0``, the next four that of ``a64cda9``, and the
 clean-clone row the ``make signoff`` of commit ``748fff4`` (``release_1_5.rst``).
+The wide-memory derivative's rows are at 889 ps, runs A1, A2, B2 and C1 of ``wideram.rst``. A2's final hold
+miss at FF, on four scan hops into a gated branch, led to the stitch by clock domain (B1), and C1 rebuilt B2's
+scripts from synthesis with the large macros' derate in the constraints. The final layout's rows are the
+post-route stage's timing with the mode constraints, and the sign-off row C1's sign-off in the working build of
+commit ``a5fa099``, which failed only its record check, the first run having no recorded row.
