@@ -234,3 +234,11 @@ finished before the slip; the hand-off above and the release run below came afte
 A release admits no open row, so the two 'tool:' rows fail it; every other check passed, and the recorded
 figures matched (``record``). Release 1.2 is therefore not released as signed off; its views above are built
 from the grade's routed layout, which is its best and only one.
+
+The gatesim row was tried again on 2026-12-25 with sign-off 1.6d on the grade's build, ``signoff run
+signoff/teaberry_orx_fast.toml -j 4 --only gatesim``. It failed in the same way, on the same run and at the
+same time, on both netlists, so the 'tool:' rows stand::
+
+  OPEN  gatesim      22 of 24 items passed, 396 s
+        fail synth/test=core_reset,seed=3: fails from seed1, seed2, seed3, ones: BENCH FAIL (1 errors), after:
+        ERROR 31128932 core reset 9 cycles into a write: first read of 01c is 00000000, expected 00000100
