@@ -1137,13 +1137,16 @@ The reference pins are frozen at x 114.7 to 117.8 on the north edge, and a 33.25
 and M6 whichever way it stands. With ``cap_ref`` MY against ``spec_obs`` its channel would run along the east
 edge (about x 127.5 to 137.2), with the input registers 12 to 15 um from the pins, but every stage-0 read
 would then travel some 30 um further to the FFT channel. With ``cap_ref`` R0 at the east edge the input
-registers stand 14 to 17 um from the pins, 2 um further, and the read register and lane select sit next to
-``spec_obs``, one 8.93 um macro from the FFT channel. The stage-0 read path is the longer and the busier of the
+registers stand 14 to 17 um from the pins by the x distance alone, a few um further, and the read register and
+lane select sit next to ``spec_obs``, one 8.93 um macro from the FFT channel. The stage-0 read path is the longer and the busier of the
 two (a 32-bit operand every other cycle against one sample a cycle into the input registers, which have 400 ps
 of port budget and only the wire before them), so ``cap_ref`` stands R0. This is a written exception of this
 release to section Compact derivative's rule that ``ref_*`` enters over its channel, and the release's
 floorplan check holds it: every reference pin must lie over ``cap_ref``'s span, and the input registers within
-20 um of their pins.
+20 um of their pins in a straight line. The layout gives those registers placement regions at the top of the
+reference capture channel, next to the pins' corner of the macro, since without them release 1.5's placement
+put them up to 56 um away; 33 registers packed into that corner can't all come within 20 um by Manhattan
+distance (19.2 um at best by straight line).
 
 ``cap_obs`` stands MY at the west edge for the same reason: its channel lies between its pins and the back of
 ``spec_ref``, next to the FFT channel. ``corr`` stands R0 at the east edge where ``corr_pow`` stood, and the
