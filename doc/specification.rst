@@ -1145,8 +1145,8 @@ release to section Compact derivative's rule that ``ref_*`` enters over its chan
 floorplan check holds it: every reference pin must lie over ``cap_ref``'s span, and the input registers within
 20 um of their pins in a straight line. The layout gives those registers placement regions at the top of the
 reference capture channel, next to the pins' corner of the macro, since without them release 1.5's placement
-put them up to 56 um away; 33 registers packed into that corner can't all come within 20 um by Manhattan
-distance (19.2 um at best by straight line).
+put them up to 56 um away. The bound is a straight line because the run record *Wide-memory derivative*
+found no packing of the 33 registers in that corner that keeps every one within 20 um by Manhattan distance.
 
 ``cap_obs`` stands MY at the west edge for the same reason: its channel lies between its pins and the back of
 ``spec_ref``, next to the FFT channel. ``corr`` stands R0 at the east edge where ``corr_pow`` stood, and the
