@@ -101,3 +101,20 @@ teaberry_orx-lowpower,setup_slack_ns,0.024704
 teaberry_orx-lowpower,synth_cells,49860
 teaberry_orx-lowpower,timed_endpoints,36403
 teaberry_orx-lowpower,wire_length_um,350062
+teaberry_orx-wideram,bench_stream_latency_cycles,8
+teaberry_orx-wideram,bench_stream_rate_pct,100
+teaberry_orx-wideram,bench_update_cycles,25769
+teaberry_orx-wideram,bench_update_register_cycles,25755
+teaberry_orx-wideram,cell_area_um2,8418.27
+teaberry_orx-wideram,core_area_um2,27337.5
+teaberry_orx-wideram,die_area_um2,28814.2
+teaberry_orx-wideram,excepted_endpoints,3250
+teaberry_orx-wideram,exceptions,17
+teaberry_orx-wideram,hold_slack_ns,0.005954
+teaberry_orx-wideram,max_delays_ns,4.889
+teaberry_orx-wideram,period_ns,0.889
+teaberry_orx-wideram,power_mw,43.4414
+teaberry_orx-wideram,setup_slack_ns,0.027781
+teaberry_orx-wideram,synth_cells,50535
+teaberry_orx-wideram,timed_endpoints,36058
+teaberry_orx-wideram,wire_length_um,308763
