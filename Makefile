@@ -95,6 +95,17 @@ ifeq ($(GRADE),wideram)
 FLOW_SDC = $(WIDERAM_FLOW_SDC)
 endif
 
+# Constraints of each mode for the hand-off views, with the 256 x 256 macros' derate after them in release 1.6
+MODE_SDC_func = constraints/$(TOP).func.sdc
+MODE_SDC_shift = constraints/$(TOP).shift.sdc
+ifeq ($(GRADE),wideram)
+MODE_SDC_func = $(WIDERAM_DIR)/constraints/$(TOP).func.sdc
+MODE_SDC_shift = $(WIDERAM_DIR)/constraints/$(TOP).shift.sdc
+endif
+$(WIDERAM_DIR)/constraints/$(TOP).func.sdc $(WIDERAM_DIR)/constraints/$(TOP).shift.sdc: \
+  $(WIDERAM_DIR)/constraints/$(TOP).%.sdc: constraints/$(TOP).%.sdc constraints/$(TOP)_wideram.sdc
+	mkdir -p $(@D) && cat $^ > $@
+
 # No clock-class cell on a data or scan path: the derivative and the low-power build bar the clock inverters from
 # synthesis and repair, and their stages are redone when the list changes.
 ifneq ($(filter compact lowpower wideram,$(GRADE)),)
@@ -602,19 +613,19 @@ FINAL_STAGE = $(patsubst %/results/6_final.odb,%,$(FINAL_DB))
 # $(1) is the mode and $(2) the file written.
 handoff_free_shift = scan_en test_mode
 handoff_view_sdc = grep -v -e '^set_driving_cell' $(foreach port,$(handoff_free_$(1)),-e '^set_case_analysis 1 \[get_ports $(port)\]$$') \
-  constraints/$(TOP).$(1).sdc > $(2)
+  $(MODE_SDC_$(1)) > $(2)
 
 # Constraints of a mode without its port budgets, for measuring the mean clock arrival
 # $(1) is the mode and $(2) the file written.
-handoff_unbudgeted_sdc = grep -v 'sdc\.tcl$$\|at_mean_arrival\|^set_input_delay\|^set_output_delay' constraints/$(TOP).$(1).sdc > $(2)
+handoff_unbudgeted_sdc = grep -v 'sdc\.tcl$$\|at_mean_arrival\|^set_input_delay\|^set_output_delay' $(MODE_SDC_$(1)) > $(2)
 
 # Stand-alone constraints of a mode from its mean clock arrival at every corner
 # $(1) is the mode, $(2) the folder of the arrivals and $(3) the file written.
-handoff_sdc = STAGE_SOURCE=constraints/$(TOP).$(1).sdc STAGE_OUTPUT=$(3) STAGE_DB=$(FINAL_DB) STAGE_GDS=$(FINAL_STAGE)/$(TOP).gds \
+handoff_sdc = STAGE_SOURCE=$(MODE_SDC_$(1)) STAGE_OUTPUT=$(3) STAGE_DB=$(FINAL_DB) STAGE_GDS=$(FINAL_STAGE)/$(TOP).gds \
   STAGE_SPEF=$(FINAL_STAGE)/$(TOP).spef STAGE_ARRIVALS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(2)/arrival_$(1)_$(corner).txt)" \
   $(TCLSH) flow/handoff_sdc.tcl 2>&1 | tee $(2)/sdc_$(1).log
 
-handoff: $(FINAL_STAGE)/$(TOP).gds
+handoff: $(FINAL_STAGE)/$(TOP).gds | $(MODE_SDC_func) $(MODE_SDC_shift)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(FINAL_STAGE)/$(TOP).gds $(HANDOFF_DIR)/
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(FINAL_STAGE)/$(TOP).spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef;)
@@ -652,7 +663,7 @@ define check_handoff
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_model_check,$(2),$(1)/$(TOP)_$(mode)_$(corner).lib,$(mode),$(corner),$(1)/$(TOP).v,$(2)/ports_$(mode).sdc,$(2)/block_$(mode)_$(corner).txt);))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-	  $(call handoff_sdc_slacks,$(2)/project_$(mode)_$(corner).txt,$(FINAL_DB),$(corner),$(1)/$(TOP)_$(corner).spef,constraints/$(TOP).$(mode).sdc);\
+	  $(call handoff_sdc_slacks,$(2)/project_$(mode)_$(corner).txt,$(FINAL_DB),$(corner),$(1)/$(TOP)_$(corner).spef,$(MODE_SDC_$(mode)));\
 	  $(call handoff_sdc_check,$(2),$(1)/$(TOP)_$(mode).sdc,$(mode),$(corner),$(1)/$(TOP)_$(corner).spef,$(2)/project_$(mode)_$(corner).txt);))
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_alone,$(1)/$(TOP)_$(mode).sdc);)
 endef
