@@ -14,9 +14,11 @@ Changes in release 1.6
 
 Release 1.6 is the wide-memory derivative of release 1.5: the same function, register map and ID (0x03) at 889
 ps, in the same outline, with the same pins and RAM clock gating, in eight SRAM instances instead of fifteen
-(*TEABERRY-ORX specification*, section Wide-memory derivative). Its figures come from the working build of
-commit ``a5fa099``, whose views ``make GRADE=wideram handoff handoff-fails`` built and checked into the build
-folder's ``handoff_wideram/``, with the same file names as the other releases.
+(*TEABERRY-ORX specification*, section Wide-memory derivative). It is signed off. Its figures come from the
+clean-clone build of commit ``e399423``, whose views ``make GRADE=wideram handoff handoff-fails`` built and
+checked into the build folder's ``handoff_wideram/``, with the same file names as the other releases. Its
+stand-alone constraints come from the same layout at commit ``9bc9e24``, which adds the 256 x 256 macros' 10%
+derate to them (run record *Release 1.6*).
 
 What changes for you:
 

@@ -5,8 +5,8 @@ TEABERRY-ORX is one design in seven releases. Release 1.0 is the block at 1.125 
 revision 0x02, is a functional ECO on release 1.0's routed database. Release 1.2 is the 1.2288 GHz speed grade
 of release 1.1, and release 1.3, revision 0x03, is a metal-only ECO on release 1.2. Release 1.4 is the compact
 derivative of revision 0x03 at 889 ps, release 1.5 its low-power build, and release 1.6 its wide-memory
-derivative with eight SRAMs. Releases 1.0, 1.1, 1.4 and 1.5 are signed off, release 1.6's working build passed
-every sign-off check but the record check, and releases 1.2 and 1.3 are not signed off. The README sets the targets of releases 1.0, 1.1, 1.4, 1.5 and 1.6 side by side; the table below holds
+derivative with eight SRAMs. Releases 1.0, 1.1, 1.4, 1.5 and 1.6 are signed off, and releases 1.2 and 1.3 are
+not. The README sets the targets of releases 1.0, 1.1, 1.4, 1.5 and 1.6 side by side; the table below holds
 every release.
 
 ======================================  =============  =============  =============  =============  =============  =============  =============
@@ -28,7 +28,7 @@ utilization at start (final), 54%       54%            54% (58.4%)    54% (59.1%
 logic cells, about 50,000               49,934         49,661         not recorded   not recorded   49,703         49,693         50,329
 synthesized cells, at most 100,000      50,167         49,867         52,051         51,822         49,847         49,860         50,535
 router violations, DRC markers, 0       0, 0           0, 0           0, 0           0, 0           0, 0           0, 0           0, 0
-sign-off, SIGNOFF PASS                  SIGNOFF PASS   SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN   SIGNOFF PASS   SIGNOFF PASS   FAIL (record)
+sign-off, SIGNOFF PASS                  SIGNOFF PASS   SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
 ECO: start cells moved or resized, 0    n/a            0              n/a            0              n/a            n/a            n/a
 ECO: cells added, at most 142           n/a            129            n/a            0              n/a            n/a            n/a
 ======================================  =============  =============  =============  =============  =============  =============  =============
@@ -83,10 +83,11 @@ standard-cell area (sign-off)          8,497.6 um2         8,418.3 um2
 utilization at start, final            64.7%, 70.4%        64.8%, 69.9%
 =====================================  ==================  ==================
 
-Its figures come from the sign-off of the working build of commit ``a5fa099`` (run C1 of the run record
-*Wide-memory derivative*), which passed every check but its record check, since no row had been recorded for
-it, and from its hand-off views, which ``make GRADE=wideram handoff handoff-fails`` built and checked on the
-same build.
+Its figures come from a clean clone of commit ``e399423`` that ran ``make signoff RECORD=1`` with an empty build
+folder over all seven releases, then ``signoff run --release`` on release 1.6 and ``make GRADE=wideram handoff
+handoff-fails`` on the same build (``runs/release_1_6.rst``). Release 1.6 is signed off: SIGNOFF PASS with
+nothing open, in functional and shift modes at SS, TT and FF, and its release run passes. The working build's
+sign-off (run C1) gave the same figures.
 
 Its chains are its own (1,237 or 1,238 flops on chains 0 to 6 and 84 on chain 7), its views are new files,
 and the integration notes give what changes for the chip: the SRAM instances and word layouts that memory test

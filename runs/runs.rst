@@ -51,6 +51,7 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``wideram.rst``               placement       +31.1     0.0       +3.2       n/a       n/a    n/a
 ``wideram.rst``               final layout    +27.8     0.0       +6.0       0         0      8,418
 ``wideram.rst``               sign-off        +27.8     0.0       +6.0       0         0      8,418
+``release_1_6.rst``           clean clone     +27.8     0.0       +6.0       0         0      8,418
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -88,4 +89,5 @@ The wide-memory derivative's rows are at 889 ps, runs A1, A2, B2 and C1 of ``wid
 miss at FF, on four scan hops into a gated branch, led to the stitch by clock domain (B1), and C1 rebuilt B2's
 scripts from synthesis with the large macros' derate in the constraints. The final layout's rows are the
 post-route stage's timing with the mode constraints, and the sign-off row C1's sign-off in the working build of
-commit ``a5fa099``, which failed only its record check, the first run having no recorded row.
+commit ``a5fa099``, which failed only its record check, the first run having no recorded row. The clean-clone
+row is the ``make signoff`` of commit ``e399423`` (``release_1_6.rst``).
