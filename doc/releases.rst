@@ -246,10 +246,11 @@ grade and ``make GRADE=fast handoff handoff-fails`` on the same build.
 The grade is **not signed off**. Its first layout closed timing at 813.8 ps with no RTL or floorplan change
 (setup +19.4 ps at SS, hold +3.0 ps at FF), and the sign-off command passed 27 checks, among them slack,
 clocks, frozen (ports, pins, pin order and outline against release 1.1), equivalence, DRC, LVS, the drop and
-the bench on the RTL. Its verdict is **SIGNOFF OPEN** on two rows of ``tb/pending``, both 'tool:' rows, and
-``signoff run --release`` gives **SIGNOFF FAIL** on the same two items, since a release admits none open:
+the bench on the RTL. Its verdict is **SIGNOFF OPEN** on 'tool:' rows of ``tb/pending`` alone, and
+``signoff run --release`` gives **SIGNOFF FAIL** on the same checks, since a release admits none open:
 
-* gatesim: the sign-off's simulator fails the bench's ``core_reset`` run on the grade's netlists. A trace of
+* gatesim: the sign-off's simulator fails the bench's run ``core_reset`` seed 3 on the grade's synthesized
+  and final netlists, the two items that the rows name; every other gatesim item passes. A trace of
   the same miss on the RTL as Yosys reads it shows the simulator losing one register update. At a pclk edge
   the APB half's ``request_write`` keeps its old value although its input had held the new one for 8 ns, so
   the core performs a read as a write and LAMBDA reads 0. The project's simulator runs the same netlist at the
@@ -373,8 +374,8 @@ stand-alone constraints, and the whole sign-off of both releases. Every applicab
 command passes, and so do the project's own checks on each layout (clock report, physical report, scan shift
 through all eight chains and four-state reset simulation, both on the final netlist).
 
-Open in release 1.3, the metal-only ECO: it is not signed off, on the same two 'tool:' rows as release 1.2
-(gatesim and mutants, see its section above), whose stand-ins pass. No mutant run at 813.8 ps has been made,
+Open in release 1.3, the metal-only ECO: it is not signed off, on the same 'tool:' rows as release 1.2
+(gatesim's run ``core_reset`` seed 3 on both netlists, and mutants, see its section above), whose stand-ins pass. No mutant run at 813.8 ps has been made,
 and the sign-off's mutant check ran on the same RTL and bench at 889 ps. Its worst setup path is the read of
 ``ID``, which the stage's timing reads about 10 ps below sign-off's +18.0 ps. That gap was later traced to the
 router's timer, whose multi-input switching model adds delay where one net drives two inputs of a gate, so the
@@ -383,8 +384,9 @@ seeds leave survivors in units that revision 0x03 does not touch (``runs/metal_e
 5 and the gain step it calls for are firmware guidance in the interface, with no test at the ports (design
 review case 26).
 
-Open in release 1.2, the speed grade: it is not signed off. Its sign-off's gatesim and mutants items stay
-open as 'tool:' rows in ``tb/pending``, since the sign-off's simulator loses a register update in the bench's
+Open in release 1.2, the speed grade: it is not signed off. Its sign-off's gatesim items of run
+``core_reset`` seed 3 (synthesized and final netlists, a row each) and its mutants check stay open as 'tool:'
+rows in ``tb/pending``, since the sign-off's simulator loses a register update in the bench's
 ``core_reset`` run (see its section above). The project's own stand-ins pass, but they are not the sign-off.
 No mutant run at 813.8 ps has been made. Its hold slack is +3.0 ps at FF. The repair put a clock inverter
 (``CKINVDCx16``) on one scan link, which the floorplan check and the scan shift follow. The locked bench

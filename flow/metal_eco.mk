@@ -156,11 +156,14 @@ metal-chain-order-fails: metal-chain-order
 	if cmp -s $(METAL_CHAINS_DIR)/fast.txt $(METAL_CHAINS_DIR)/swapped.txt; then echo "metal-chain-order-fails: a swapped copy compared equal"; exit 1; fi
 	echo "metal-chain-order-fails: the swapped copy differs, as it must"
 
-# The verdict script must refuse an open item whose pending row is not a fault of the sign-off command
+# The verdict script must refuse an open item whose pending row is not a fault of the sign-off command: one whose
+# row is not a 'tool:' row, and a failing gatesim item of the grade beside the two runs that the 'tool:' rows name
 .PHONY: verdict-fails
 verdict-fails:
 	if $(PYTHON) scripts/verdict.py tests/verdict/open_not_tool.json; then echo "verdict-fails: an open item without 'tool:' passed"; exit 1; fi
 	echo "verdict-fails: the open item without 'tool:' failed, as it must"
+	if $(PYTHON) scripts/verdict.py tests/verdict/second_gatesim_item.json; then echo "verdict-fails: a second failing gatesim item passed"; exit 1; fi
+	echo "verdict-fails: the report with a second failing gatesim item failed, as it must"
 
 # Spare selection of release 1.3 on the placed grade
 # The taps are found in the placed netlist, and the ECO chooses and connects its spares without routing, so CI
