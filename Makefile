@@ -59,6 +59,15 @@ WIDERAM_SOURCE := $(WIDERAM_DIR)/source
 WIDERAM_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(WIDERAM_SOURCE)))
 STAGE_ROOT_wideram = $(WIDERAM_DIR)
 STAGE_DESIGN_JSON_wideram = $(WIDERAM_SOURCE)/design.json
+# GRADE=swapfix builds release 1.7, release 1.6 with the swap's coefficients mended, in a folder of its own, from
+# the sources in SWAPFIX_SOURCE (flow/swapfix.mk) and with release 1.6's settings, flow/grade_wideram.mk.
+SWAPFIX_DIR := $(BUILD)/swapfix
+SWAPFIX_SOURCE := $(SWAPFIX_DIR)/source
+SWAPFIX_SOURCE_REL := $(patsubst $(PROJECT)/%,%,$(abspath $(SWAPFIX_SOURCE)))
+STAGE_ROOT_swapfix = $(SWAPFIX_DIR)
+STAGE_DESIGN_JSON_swapfix = $(SWAPFIX_SOURCE)/design.json
+# The builds with release 1.6's eight SRAMs, constraints and layout settings
+WIDE_GRADES = wideram swapfix
 ifeq ($(GRADE),fast)
 RTL_FILES := $(addprefix $(GRADE_SOURCE_REL)/,$(call design_field,files))
 export CORE_PERIOD = $(GRADE_PERIOD)
@@ -72,8 +81,11 @@ export FLOW_GRADE = lowpower
 else ifeq ($(GRADE),wideram)
 RTL_FILES := $(addprefix $(WIDERAM_SOURCE_REL)/,$(patsubst rtl/orx_sram_256x128.sv,rtl/orx_sram_256x256.sv,$(call design_field,files)))
 export FLOW_GRADE = wideram
+else ifeq ($(GRADE),swapfix)
+RTL_FILES := $(addprefix $(SWAPFIX_SOURCE_REL)/,$(patsubst rtl/orx_sram_256x128.sv,rtl/orx_sram_256x256.sv,$(call design_field,files)))
+export FLOW_GRADE = wideram
 else ifneq ($(GRADE),release)
-$(error GRADE is release, fast, compact, lowpower or wideram, not $(GRADE))
+$(error GRADE is release, fast, compact, lowpower, wideram or swapfix, not $(GRADE))
 endif
 
 include tools/flow.mk
@@ -81,9 +93,9 @@ include flow/eco.mk
 
 # Macros of the wide-memory derivative
 # The 256 x 256 macro's model comes with the build's patch, so the netlist simulations read it from the copy.
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 SRAM_NAMES = $(WIDERAM_SRAM_NAMES)
-GRADE_SRAM_MODELS = $(WIDERAM_SOURCE)/rtl/models/fakeram7_256x256.v
+GRADE_SRAM_MODELS = $(STAGE_ROOT)/source/rtl/models/fakeram7_256x256.v
 endif
 
 # Layout constraints of the wide-memory derivative
@@ -91,14 +103,14 @@ endif
 WIDERAM_FLOW_SDC = $(WIDERAM_DIR)/constraints/$(TOP).flow.sdc
 $(WIDERAM_FLOW_SDC): constraints/$(TOP).flow.sdc constraints/$(TOP)_wideram.sdc
 	mkdir -p $(@D) && cat $^ > $@
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 FLOW_SDC = $(WIDERAM_FLOW_SDC)
 endif
 
 # Constraints of each mode for the hand-off views, with the 256 x 256 macros' derate after them in release 1.6
 MODE_SDC_func = constraints/$(TOP).func.sdc
 MODE_SDC_shift = constraints/$(TOP).shift.sdc
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 MODE_SDC_func = $(WIDERAM_DIR)/constraints/$(TOP).func.sdc
 MODE_SDC_shift = $(WIDERAM_DIR)/constraints/$(TOP).shift.sdc
 endif
@@ -108,7 +120,7 @@ $(WIDERAM_DIR)/constraints/$(TOP).func.sdc $(WIDERAM_DIR)/constraints/$(TOP).shi
 
 # No clock-class cell on a data or scan path: the derivative and the low-power build bar the clock inverters from
 # synthesis and repair, and their stages are redone when the list changes.
-ifneq ($(filter compact lowpower wideram,$(GRADE)),)
+ifneq ($(filter compact lowpower $(WIDE_GRADES),$(GRADE)),)
 FLOW_DONT_USE_CELLS += CKINVDC*
 endif
 empty :=
@@ -124,7 +136,7 @@ GRT_DIR = $(STAGE_ROOT)/grt
 ROUTE_DIR = $(STAGE_ROOT)/route
 FINAL_DIR = $(STAGE_ROOT)/final
 ECO_DIR = $(STAGE_ROOT)/eco
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 $(SYNTH_DIR).sha256: | $(WIDERAM_FLOW_SDC)
 endif
 
@@ -132,7 +144,7 @@ endif
 # release is the layout of release 1.0 (the post-route ECO stage's), eco that of the functional ECO of release
 # 1.1, fast that of the speed grade and metal that of the metal-only ECO of release 1.3, which GRADE=fast builds.
 # Each has its own folders of reports, simulations and views.
-LAYOUT ?= $(if $(filter fast compact lowpower wideram,$(GRADE)),$(GRADE),release)
+LAYOUT ?= $(if $(filter fast compact lowpower $(WIDE_GRADES),$(GRADE)),$(GRADE),release)
 LAYOUT_DIR_release = $(ECO_DIR)
 LAYOUT_DIR_eco = $(FECO_REPAIR_DIR)
 LAYOUT_DIR_fast = $(ECO_DIR)
@@ -140,6 +152,7 @@ LAYOUT_DIR_metal = $(METAL_LAYOUT_DIR)
 LAYOUT_DIR_compact = $(ECO_DIR)
 LAYOUT_DIR_lowpower = $(ECO_DIR)
 LAYOUT_DIR_wideram = $(ECO_DIR)
+LAYOUT_DIR_swapfix = $(ECO_DIR)
 LAYOUT_DIR = $(LAYOUT_DIR_$(LAYOUT))
 layout_suffix_release =
 layout_suffix_eco = _eco
@@ -148,6 +161,7 @@ layout_suffix_metal = _metal
 layout_suffix_compact = _compact
 layout_suffix_lowpower = _lowpower
 layout_suffix_wideram = _wideram
+layout_suffix_swapfix = _swapfix
 LAYOUT_SUFFIX = $(layout_suffix_$(LAYOUT))
 REPORT_DIR = $(BUILD)/reports$(LAYOUT_SUFFIX)
 GRID_DIR = $(STAGE_ROOT)/grid
@@ -163,6 +177,7 @@ SIGNOFF_CONFIG_fast = signoff/$(TOP)_fast.toml
 SIGNOFF_CONFIG_compact = signoff/$(TOP)_compact.toml
 SIGNOFF_CONFIG_lowpower = signoff/$(TOP)_lowpower.toml
 SIGNOFF_CONFIG_wideram = signoff/$(TOP)_wideram.toml
+SIGNOFF_CONFIG_swapfix = signoff/$(TOP)_wideram_swapfix.toml
 
 # Inputs of each stage
 # A stage is redone when the content of its inputs changes; its stamp holds their hashes.
@@ -172,6 +187,7 @@ FLOW_SETTINGS_fast = flow/config.mk flow/grade_fast.mk flow/pins_release_1_1.txt
 FLOW_SETTINGS_compact = flow/config.mk flow/grade_compact.mk $(COMPACT_FLOW_SCRIPTS) $(DONT_USE_SETTING)
 FLOW_SETTINGS_lowpower = flow/config.mk flow/grade_compact.mk flow/grade_lowpower.mk $(COMPACT_FLOW_SCRIPTS) $(LOWPOWER_FLOW_SCRIPTS) \
   flow/pins_release_1_4.txt $(DONT_USE_SETTING)
+FLOW_SETTINGS_swapfix = $(FLOW_SETTINGS_wideram)
 FLOW_SETTINGS_wideram = flow/config.mk flow/grade_compact.mk flow/grade_wideram.mk $(COMPACT_FLOW_SCRIPTS) $(WIDERAM_FLOW_SCRIPTS) \
   flow/pins_release_1_4.txt $(DONT_USE_SETTING)
 FLOW_SETTINGS = $(FLOW_SETTINGS_$(GRADE))
@@ -180,6 +196,7 @@ SYNTH_INPUTS = $(STAGE_DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/flow.mk f
 SYNTH_SETTINGS_compact = $(DONT_USE_SETTING)
 SYNTH_SETTINGS_lowpower = $(DONT_USE_SETTING)
 SYNTH_SETTINGS_wideram = $(DONT_USE_SETTING) SRAM_NAMES=$(subst $(space),$(comma),$(SRAM_NAMES))
+SYNTH_SETTINGS_swapfix = $(SYNTH_SETTINGS_wideram)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOW_SETTINGS) flow/libraries.mk flow/macros.tcl flow/scan_swap.tcl \
   flow/pdn.tcl flow/write_def.tcl tools/flow.mk THREADS=$(THREADS)
 PLACE_INPUTS = $(FLOORPLAN_DIR)/results/2_floorplan.odb $(FLOORPLAN_DIR)/results/2_floorplan.sdc $(FLOW_SDC) $(FLOW_SETTINGS) flow/pins.tcl \
@@ -315,6 +332,7 @@ include flow/compact.mk
 # Release 1.5
 include flow/lowpower.mk
 include flow/wideram.mk
+include flow/swapfix.mk
 include flow/ram_clock_netlist.mk
 include flow/skew_pair.mk
 include flow/wideram_formal.mk
@@ -381,6 +399,7 @@ functional-eco: $(FECO_REPAIR_DIR)/$(TOP).gds
 # Releases 1.5 and 1.6 clock every SRAM through a gate, and their reports fail on a macro without one.
 clock_report_gates_lowpower = STAGE_SRAM_GATES=1
 clock_report_gates_wideram = STAGE_SRAM_GATES=1
+clock_report_gates_swapfix = STAGE_SRAM_GATES=1
 clock-report: $(LAYOUT_DIR)/$(TOP).gds
 	mkdir -p $(REPORT_DIR)
 	$(clock_report_gates_$(LAYOUT)) $(call clock_report,$(REPORT_DIR),$(LAYOUT_DIR)/results/6_final.odb,slow,$(SLOW_LIBS),$(LAYOUT_DIR)/$(TOP).spef)
@@ -400,6 +419,7 @@ clock-report-fails: $(LAYOUT_DIR)/$(TOP).gds
 # and fails on any clock-class cell.
 physical_start_lowpower = $(physical_start_compact)
 physical_start_wideram = $(physical_start_compact)
+physical_start_swapfix = $(physical_start_compact)
 physical_start_compact = STAGE_START_AREA="$$($(PYTHON) scripts/netlist_area.py $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(SRAM_LEFS))" \
   STAGE_NO_CLOCK_CELLS=1
 physical-report: $(LAYOUT_DIR)/$(TOP).gds
@@ -420,11 +440,11 @@ power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call bump_sources,$<,$(PROJECT)/signoff/$(TOP).power.toml)
 
 # Sign-off
-# The seven layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
+# The eight layouts are rebuilt where their inputs changed: release 1.0 from the frozen RTL and scripts, the
 # functional ECO of release 1.1 on it, the speed grade of release 1.2 in its own folder, the metal-only ECO of
-# release 1.3 on the grade, and the compact derivative of release 1.4, the low-power build of release 1.5 and the
-# wide-memory derivative of release 1.6 in folders of their own. Each is signed off with its own configuration, and the project's own checks run on
-# each (the scan shift and the four-state check simulate its final netlist). Every check runs, and the target
+# release 1.3 on the grade, and the compact derivative of release 1.4, the low-power build of release 1.5, the
+# wide-memory derivative of release 1.6 and its mended swap of release 1.7 in folders of their own. Each is signed
+# off with its own configuration, and the project's own checks run on each (the scan shift and the four-state check simulate its final netlist). Every check runs, and the target
 # fails where any fails or a verdict is not SIGNOFF PASS, but for releases 1.2 and 1.3, whose verdict may be
 # SIGNOFF OPEN on rows that tb/pending lists as faults of the sign-off command ('tool:'), with their stand-ins run
 # here. RECORD=1 records the figures.
@@ -436,6 +456,7 @@ METAL_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-fast-eco
 COMPACT_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-compact
 LOWPOWER_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-lowpower
 WIDERAM_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-wideram
+SWAPFIX_SIGNOFF_DIR = $(BUILD)/signoff/$(TOP)-swapfix
 OWN_CHECKS = clock-report physical-report scan-shift four-state
 # Checks that stand in for sign-off items listed with 'tool:' in tb/pending
 GRADE_STAND_INS = netlist-bench grade-source-check
@@ -447,7 +468,7 @@ COMPACT_CHECKS = check-floorplan-final
 # Checks of release 1.5 beyond the own checks: its floorplan check on the final layout, and the clock edges of
 # each RAM against its accesses in the workload run on the RTL and on the final netlist
 LOWPOWER_CHECKS = check-floorplan-final ram-clock-check ram-clock-netlist
-# Checks of release 1.6 beyond the own checks: the same three on its layout, RTL and final netlist
+# Checks of releases 1.6 and 1.7 beyond the own checks: the same three on each layout, RTL and final netlist
 WIDERAM_CHECKS = check-floorplan-final ram-clock-check ram-clock-netlist
 RECORD ?= 0
 signoff_record_1 = --record
@@ -510,6 +531,15 @@ signoff: $(ECO_DIR)/$(TOP).gds $(FECO_REPAIR_DIR)/$(TOP).gds
 	tail -1 $(BUILD)/reports_wideram/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-wideram"; \
 	for check in $(OWN_CHECKS) $(WIDERAM_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=wideram || failed="$$failed $$check-wideram"; done; \
+	echo "signoff: release 1.7, the mended swap"; \
+	$(MAKE) --no-print-directory GRADE=swapfix eco swapfix-source-check || failed="$$failed build-swapfix"; \
+	mkdir -p $(BUILD)/reports_swapfix; \
+	$(MAKE) --no-print-directory GRADE=swapfix wideram-power-check || failed="$$failed power-sources-swapfix"; \
+	signoff run signoff/$(TOP)_wideram_swapfix.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(signoff_record_$(RECORD)) --out $(SWAPFIX_SIGNOFF_DIR) 2>&1 \
+	  | tee $(BUILD)/reports_swapfix/signoff.log || true; \
+	tail -1 $(BUILD)/reports_swapfix/signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff-swapfix"; \
+	for check in $(OWN_CHECKS) $(WIDERAM_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SIM_STAGE=final GRADE=swapfix || failed="$$failed $$check-swapfix"; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every verdict and every own check passed (see above for releases 1.2 and 1.3)"
 
@@ -738,6 +768,7 @@ four_state_rtl_metal = $(METAL_RTL_FILES)
 four_state_rtl_compact = $(COMPACT_RTL_FILES)
 four_state_rtl_lowpower = $(LOWPOWER_RTL_FILES)
 four_state_rtl_wideram = $(WIDERAM_RTL_FILES)
+four_state_rtl_swapfix = $(SWAPFIX_RTL_FILES)
 FOUR_STATE_RTL = $(four_state_rtl_$(LAYOUT))
 
 .PHONY: scan-shift scan-shift-fails four-state four-state-fails

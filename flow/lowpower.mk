@@ -126,14 +126,18 @@ wideram-properties: $(WIDERAM_SOURCE)/design.json
 # passes where each macro gets a clock edge in exactly the cycles in which its chip enable is high, each RAM takes
 # the accesses that the specification's schedule gives for the run's one capture and update, and the bench
 # passes. The copy is taken from the build's source as it stands, so that the check never remakes a source that
-# a running build reads. GRADE=wideram checks release 1.6's eight RAMs; any other grade release 1.5's fifteen.
-RAM_CLOCK_GRADE = $(if $(filter wideram,$(GRADE)),wideram,lowpower)
+# a running build reads. GRADE=wideram checks release 1.6's eight RAMs, GRADE=swapfix release 1.7's, and any
+# other grade release 1.5's fifteen.
+RAM_CLOCK_GRADE = $(or $(filter $(WIDE_GRADES),$(GRADE)),lowpower)
 ram_clock_source_lowpower = $(LOWPOWER_SOURCE)
 ram_clock_source_wideram = $(WIDERAM_SOURCE)
+ram_clock_source_swapfix = $(SWAPFIX_SOURCE)
 ram_clock_binds_lowpower = scripts/ram_clock/ram_clock_bind_256x128.sv
 ram_clock_binds_wideram = scripts/ram_clock/ram_clock_bind_256x256.sv
+ram_clock_binds_swapfix = $(ram_clock_binds_wideram)
 ram_clock_rams_lowpower = --schedule release-1.5
 ram_clock_rams_wideram = --rams u_cap_ref,u_cap_obs,u_spec_ref0,u_spec_obs0,u_spec_ref1,u_spec_obs1,u_corr,u_weight --schedule release-1.6
+ram_clock_rams_swapfix = $(ram_clock_rams_wideram)
 RAM_CLOCK_SOURCE = $(ram_clock_source_$(RAM_CLOCK_GRADE))
 RAM_CLOCK_SOURCE_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(RAM_CLOCK_SOURCE)))
 RAM_CLOCK_DIR = $(BUILD)/$(RAM_CLOCK_GRADE)/ram_clock
@@ -144,7 +148,7 @@ RAM_CLOCK_RUN = +test=workload +seed=1
 ram_clock_copy = test -f $(RAM_CLOCK_SOURCE)/design.json || { echo "ram-clock: no $(RAM_CLOCK_SOURCE_REL), make GRADE=$(RAM_CLOCK_GRADE) $(RAM_CLOCK_GRADE)-source first"; exit 1; }; \
   echo "ram-clock: copying $(RAM_CLOCK_SOURCE_REL) to $(1)"; \
   rm -rf $(1) && mkdir -p $(1) && cp -r $(RAM_CLOCK_SOURCE)/rtl $(RAM_CLOCK_SOURCE)/tb $(1)/ && \
-  $(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(1) $(1)/design.json $(if $(filter wideram,$(RAM_CLOCK_GRADE)),&& $(PYTHON) scripts/wideram_design.py $(1)/design.json)
+  $(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(1) $(1)/design.json $(if $(filter $(WIDE_GRADES),$(RAM_CLOCK_GRADE)),&& $(PYTHON) scripts/wideram_design.py $(1)/design.json)
 
 # Simulate the workload on the copy in $(1) and judge the counts
 ram_clock_files = -I$(1)/tb \
@@ -166,8 +170,10 @@ ram-clock-check:
 # catches it; no output at the ports changes.
 ram_clock_open_file_lowpower = orx_sram_256x128.sv
 ram_clock_open_file_wideram = orx_sram_256x256.sv
+ram_clock_open_file_swapfix = $(ram_clock_open_file_wideram)
 ram_clock_open_rams_lowpower = u_corr_pow, u_corr_ref
 ram_clock_open_rams_wideram = u_cap_ref, u_cap_obs, u_corr
+ram_clock_open_rams_swapfix = $(ram_clock_open_rams_wideram)
 ram-clock-check-fails:
 	$(call ram_clock_copy,$(RAM_CLOCK_DIR_REL)/gate_open)
 	grep -q '^    .enable      (macro_ce),$$' $(RAM_CLOCK_DIR)/gate_open/rtl/$(ram_clock_open_file_$(RAM_CLOCK_GRADE))

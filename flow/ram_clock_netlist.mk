@@ -1,4 +1,4 @@
-# RAM clock check on the final netlist of the builds with gated RAM clocks (releases 1.5 and 1.6)
+# RAM clock check on the final netlist of the builds with gated RAM clocks (releases 1.5, 1.6 and 1.7)
 
 # The bench's workload run on the netlist of the grade's final layout, with the kit's cell models and the macros'
 # models, four-state and without cell timing. The macros are found in the netlist by their cell names (fakeram*),
@@ -6,7 +6,7 @@
 # clock pin falls in a cycle of the free clock in which its chip enable is high, every such cycle gets exactly one
 # edge, every macro is accessed, and the bench passes. It reads the layout's database and the build's source as
 # they stand, and remakes neither: a missing input fails the check.
-RAM_CLOCK_NETLIST_GRADES = lowpower wideram
+RAM_CLOCK_NETLIST_GRADES = lowpower wideram swapfix
 RAM_CLOCK_NETLIST_DIR = $(STAGE_ROOT)/ram_clock_netlist
 RAM_CLOCK_NETLIST_DB = $(LAYOUT_DIR)/results/6_final.odb
 RAM_CLOCK_NETLIST_DESIGN = $(STAGE_DESIGN_JSON)

@@ -50,7 +50,7 @@ WIDERAM_FLOW_SCRIPTS = flow/wideram/plan.tcl flow/wideram/macros.tcl flow/widera
   flow/wideram/cts_prepare.tcl flow/wideram/cts_finish.tcl
 WIDERAM_PLAN = flow/wideram/plan.tcl
 
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 # Placement stage of the derivative
 # As tools/flow.mk's, but the placed timing report is the build's own and the density follows this floorplan's
 # plan, since the common report's regions name release 1.1's macros, which this build does not have.
@@ -88,7 +88,7 @@ endif
 # capture channel where release 1.4's rule would put it, and must name that pin
 .PHONY: wideram-check-floorplan-fails
 wideram-check-floorplan-fails: $(PLACE_DIR)/$(TOP).def
-	test "$(GRADE)" = wideram || { echo "wideram-check-floorplan-fails: runs on GRADE=wideram only"; exit 1; }
+	test -n "$(filter $(WIDE_GRADES),$(GRADE))" || { echo "wideram-check-floorplan-fails: runs on GRADE=wideram or GRADE=swapfix only"; exit 1; }
 	mkdir -p $(CHECK_DIR)/bad_reference
 	$(PYTHON) scripts/wideram_moved_pin.py $(PLACE_DIR)/$(TOP).def 'ref_i[3]' 97.0 $(CHECK_DIR)/bad_reference/$(TOP).def
 	if $(call floorplan_check,$(CHECK_DIR)/bad_reference,$(CHECK_DIR)/bad_reference/$(TOP).def,$(filter %.mk,$(FLOW_SETTINGS))); then \
@@ -99,7 +99,7 @@ wideram-check-floorplan-fails: $(PLACE_DIR)/$(TOP).def
 
 # SRAM count of the own checks
 # The clock report and the CI checks count the macros; this build has eight.
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 export STAGE_SRAM_COUNT = 8
 endif
 
@@ -110,7 +110,7 @@ layout_picture_file_wideram = doc/layout_wideram.png
 WIDERAM_POWER = signoff/$(TOP)_wideram.power.toml
 wideram_bump_sources = BUMP_VDD_ORIGIN="$(COMPACT_BUMP_ORIGIN)" SOURCES_TARGET="GRADE=wideram wideram-power-sources" $(call bump_sources,$(1),$(2))
 .PHONY: wideram-power-sources wideram-power-check
-ifeq ($(GRADE),wideram)
+ifneq ($(filter $(WIDE_GRADES),$(GRADE)),)
 wideram-power-sources: $(FLOORPLAN_DIR)/results/2_floorplan.odb
 	$(call wideram_bump_sources,$<,$(PROJECT)/$(WIDERAM_POWER))
 
