@@ -75,3 +75,25 @@ swapfix-fir-taps-fails:
 	  echo "$@: bmc gave status $$status on release 1.6's FIR, not a counterexample"; exit 1; fi
 	grep -h 'Assert failed\|counterexample trace' $(FIR_TAPS_DIR)/release_1_6/bmc.log | sed 's/^SBY [0-9:]* \[[^]]*\] \(summary: \|engine_0: ## *[0-9:]* *\)*/$@: /'
 	echo "$@: the tap sets failed on release 1.6's FIR, as it must"
+
+# Release 1.7's bench on release 1.6's RTL
+# The shadow write sweep in run swaps must fail on release 1.6, where the write taken in the cycle in which the
+# automatic swap is judged is swapped in with the loaded taps' g and q.
+SWAPFIX_BENCH_FAILS_DIR = $(SWAPFIX_DIR)/bench_release_1_6
+SWAPFIX_BENCH_FAILS_REL = $(patsubst $(PROJECT)/%,%,$(abspath $(SWAPFIX_BENCH_FAILS_DIR)))
+SWAPFIX_SWEEP_RUN = +test=swaps +seed=6
+.PHONY: swapfix-bench-fails
+swapfix-bench-fails: $(SWAPFIX_SOURCE)/design.json
+	test -f $(WIDERAM_SOURCE)/design.json || $(MAKE) --no-print-directory GRADE=wideram wideram-source
+	rm -rf $(SWAPFIX_BENCH_FAILS_DIR) && mkdir -p $(SWAPFIX_BENCH_FAILS_DIR)
+	cp -r $(WIDERAM_SOURCE)/rtl $(SWAPFIX_SOURCE)/tb $(SWAPFIX_BENCH_FAILS_DIR)/
+	$(PYTHON) scripts/eco_design.py $(DESIGN_JSON) $(SWAPFIX_BENCH_FAILS_REL) $(SWAPFIX_BENCH_FAILS_DIR)/design.json
+	$(PYTHON) scripts/wideram_design.py $(SWAPFIX_BENCH_FAILS_DIR)/design.json
+	echo "$@: simulating $(SWAPFIX_SWEEP_RUN) of release 1.7's bench on release 1.6's RTL"
+	status=0; $(call simulate,$(SWAPFIX_BENCH_FAILS_DIR),teaberry_orx_tb,-I$(SWAPFIX_BENCH_FAILS_DIR)/tb \
+	  $$($(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print(" ".join(design["bench"]["files"] + design["files"]))' $(SWAPFIX_BENCH_FAILS_DIR)/design.json) \
+	  $(SWAPFIX_BENCH_FAILS_DIR)/rtl/models/*.v $(SWAPFIX_SWEEP_RUN)) > /dev/null || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$@: the run passed on release 1.6's RTL"; exit 1; fi
+	grep -q '^BENCH FAIL' $(SWAPFIX_BENCH_FAILS_DIR)/sim.log || { echo "$@: the run stopped without the bench's verdict"; exit 1; }
+	grep ' swaps: shadow write sweep: .*taken and swapped in with the loaded taps, FAIL$$' $(SWAPFIX_BENCH_FAILS_DIR)/sim.log | sed 's/^ *[0-9]* */$@: /'
+	echo "$@: the sweep failed on release 1.6's RTL, as it must"
