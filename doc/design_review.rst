@@ -374,3 +374,32 @@ cycle, the fit of 84 um macros in the 86 um north tier and the 84 um south tier,
 46 to 51% with staging in the wrapper, the pin-face keep-outs (sized by each macro's input count, about 2.0 um
 for a 256 x 256 face against 1.1 um for a 256 x 64), about 44 mW expected power, the power table covering all
 eight instances, and the update (25,769 cycles) and latency (8 cycles) unchanged.
+
+Release 1.7
+-----------
+
+Case 50 is a fault of the FIR's swap that every release from 1.0 to 1.6 carries and release 1.7 mends
+(*TEABERRY-ORX specification*, section Release 1.7).
+
+=====  ================================================  ========  ===============================================  =============================================
+Case   Failing case                                      Severity  Fix                                              Test or run
+=====  ================================================  ========  ===============================================  =============================================
+50     With ``CTRL.auto_swap`` set, the load phase ends  serious   A swap in the cycle after a shadow write takes   bench ``swaps`` (a shadow write swept clk
+       in cycle L and the automatic swap is judged in              g and q formed from the h1 and h2 that the       edge by clk edge across the end of an update
+       L + 1, in which ``STATUS.phase`` reads 0. An APB            shadow set holds, so it copies the shadow set    with ``auto_swap`` set), which fails on
+       write of ``SHADOW`` whose core access falls in              with the write, g and q included, and the        release 1.6's RTL, and
+       L + 1 is taken without ``pslverr``. The shadow              active set always holds one set. This is         ``make swapfix-fir-taps`` (the active set's g
+       set stores its h1 or h2 word at the edge that               release 1.7's one RTL change, in ``orx_fir``.    and q always equal those formed from its h1
+       ends L + 1 and forms its g and q at the edge                                                                 and h2, and the multiplier coefficients equal
+       that ends L + 2. The swap, registered at the                                                                 them outside bypass), which fails on
+       edge that ends L + 1, copies at the edge that                                                                release 1.6's FIR
+       ends L + 2 the new h1 and h2 but the old g and q                                                             (``make swapfix-fir-taps-fails``)
+       into the active set and the multiplier
+       coefficients. ``ACTIVE`` and ``SHADOW`` read
+       back the written word, while the corrected
+       stream uses the loaded tap's g and q until the
+       next swap. A ``CMD`` write of abort and swap,
+       judged in a load cycle in which the sequencer
+       writes a tap word, meets that write the same
+       way. Releases 1.0 to 1.6 carry the fault.
+=====  ================================================  ========  ===============================================  =============================================

@@ -9,6 +9,46 @@ in *TEABERRY-ORX interface*, and the function in *TEABERRY-ORX specification*.
 The figures in these notes come from release 1.1, commit ``a0a4744``, built from a clean clone (*Release
 1.1*), and from the layout and reports of that build. A figure from any other run names it.
 
+Changes in release 1.7
+----------------------
+
+Release 1.7 is release 1.6 with one change in the FIR, to the coefficients that a swap copies (*TEABERRY-ORX
+specification*, section Release 1.7). Its function is otherwise release 1.6's, with the same register map and
+ID (0x03) at 889 ps, and it is laid out again with release 1.6's settings in the same outline and with the same
+pins.
+
+What changes for you:
+
+* The swap's coefficients. Releases 1.0 to 1.6 carry a fault that release 1.7 mends. With ``CTRL.auto_swap``
+  set, an APB write of the ``SHADOW`` window whose core access falls in the cycle in which the automatic swap
+  is judged (the first cycle after the load phase ends, in which ``STATUS.phase`` already reads 0) is taken
+  without ``pslverr``. The shadow set stores the written h1 or h2 word at the next clk edge and forms its g
+  and q one edge later, which is the edge at which the swap acts. The swap therefore copies h1 and h2 with the
+  write but g and q without it, into the active set and into the multiplier coefficients. ``ACTIVE`` and
+  ``SHADOW`` then read back the written word while the FIR applies the g and q of the tap that the update
+  loaded, until the next swap. A ``CMD`` write of abort and swap together does the same with the sequencer's
+  own write when it is judged in a load cycle in which the sequencer writes a tap word. In release 1.7 the
+  swap takes g and q formed from the h1 and h2 that the shadow set holds, so it copies the shadow set with the
+  write, g and q included, and the FIR always applies the taps that ``ACTIVE`` reads back. In every release an
+  APB write one cycle later is taken after the swap and stays in the shadow set, and one cycle earlier it is
+  refused with ``pslverr``.
+* What firmware for releases 1.0 to 1.6 must do. Keep shadow writes away from the end of an update with
+  ``CTRL.auto_swap`` set. Either write the shadow set only after ``STATUS.phase`` has read 0, and start no
+  capture or update until the writes are done, or clear ``CTRL.auto_swap`` before the writes and swap with
+  ``CMD.swap``. To stop an update and swap, write abort and swap in two ``CMD`` writes. A write that an update
+  refuses with ``pslverr`` does no harm. If a shadow write may have met a swap, a swap command in idle copies
+  the shadow set, whose g and q are formed by then, and the FIR then applies the taps that ``ACTIVE`` reads
+  back. ``ID`` reads the same revision (0x03) on releases 1.6 and 1.7, so firmware can't tell them apart by
+  ``ID`` and should keep to these rules on both.
+* The scan chains. Release 1.7's layout stitches its chains anew, so release 1.6's patterns do not apply.
+  Generate capture patterns again from release 1.7's netlist.
+* The views, netlist, SPEF and GDS, which are new files. Balance your tree to the latency that release 1.7's
+  views give.
+
+Nothing else changes: the outline (139.32 by 206.82 um), every pin's position, layer and order, the eight SRAM
+instances, the power grid and bump plan, the ports and protocols, the register map and ``ID``, the port
+budgets, the reset lengths and the scan ports and modes.
+
 Changes in release 1.6
 ----------------------
 
@@ -481,8 +521,8 @@ Resets
 Reset      Clock   Minimum low time              A reset of this domain alone
 =========  ======  ============================  ==================================================
 rst_n      clk     34 clk cycles (3 pclk)        stops the stream, aborts a capture or an update,
-                                                 restores the identity taps and clears the core
-                                                 registers
+                                                 restores the identity taps and resets the register
+                                                 map
 presetn    pclk    3 pclk cycles (30 ns)         resets the APB half of the register block and
                                                  leaves the stream and the core registers as they
                                                  are
@@ -493,10 +533,13 @@ their own domain, so clk and pclk must both run for the whole minimum time. rst_
 the APB half always sees the core in reset. You can assert either reset at any time, alone or together and in
 any order, and no request from before them is performed once both have ended.
 
-After ``rst_n`` rises, samples in the first two clk cycles are dropped, ``cor_valid`` stays low for the first
-eight cycles, and the sample counters of both streams restart, so calibrate ``CAPTURE_DELAY`` again. Every APB
-transfer during a core reset ends with ``pslverr`` and read data 0, and so can a transfer in the first five pclk
-cycles after ``rst_n`` rises.
+After ``rst_n`` rises, the samples at the first two rising clk edges are dropped, and the sample at the third
+edge is sample 0 of its stream. ``cor_valid`` stays low for the first eight cycles, and the sample counters of
+both streams restart, so calibrate ``CAPTURE_DELAY`` again. Both streams must deliver the same number of valid
+samples from the end of a core reset on, apart from an offset that ``CAPTURE_DELAY`` takes up. A stream that
+runs while the other stops (for example the observation stream in a transmit-off slot) moves the pairing until
+the next core reset. Every APB transfer during a core reset ends with ``pslverr`` and read data 0, and so can a
+transfer in the first five pclk cycles after ``rst_n`` rises.
 
 The reset pins need no timing relation to the clocks. In functional mode the block bounds each path from
 ``rst_n`` and ``presetn`` to its synchronizer to one core period (889 ps) without clock latency and checks no

@@ -3,7 +3,7 @@ TEABERRY-ORX interface
 
 This document gives every port and register of ``teaberry_orx`` and the outcome wherever two requests meet
 on one address or resource. The function behind them is in *TEABERRY-ORX specification*. It describes
-revision 0x03 (releases 1.3 and 1.4). What differs from revisions 0x01 (release 1.0) and 0x02 (releases 1.1
+revision 0x03 (releases 1.3 to 1.7). What differs from revisions 0x01 (release 1.0) and 0x02 (releases 1.1
 and 1.2) is listed at the end.
 
 Ports
@@ -41,19 +41,20 @@ scan_out       out    8                scan chain outputs, 0 in func
 The streams have no ready. A sample is taken in every clk cycle in which its valid is high. A sample that
 arrives while the core is in reset is dropped. ``cor_valid`` follows ``obs_valid`` by eight cycles and is low
 while the core is in reset and for the first eight cycles after. While ``cor_valid`` is low, ``cor_i`` and
-``cor_q`` keep the last corrected sample. Inputs are registered at the ports and outputs come straight from
+``cor_q`` carry no sample and may change. Inputs are registered at the ports and outputs come straight from
 registers.
 
 APB transfers
 -------------
 
-The slave follows the AMBA APB protocol with wait states. A transfer takes a few pclk cycles, because each
-access crosses into the core domain and back. ``pready`` is low until the core has done the access. Read
-data and ``pslverr`` are valid in the cycle in which ``pready`` is high. A write of a read-only register or
-an access to an unmapped address ends without error and has no effect, and a read of either returns 0.
-``pslverr`` is high in two cases only: a write to the shadow set while an update owns it, and a transfer
-that the core has not answered while the core is in reset. A write to the shadow window beyond the last tap
-pair is an unmapped access.
+The slave follows the AMBA APB protocol with wait states. Each access crosses into the core domain and back,
+so a transfer takes five or six pclk cycles from its setup cycle to the cycle in which ``pready`` is high,
+unless a core reset meets it. ``pready`` is low until the core has done the access. Read data and ``pslverr``
+are valid in the cycle in which ``pready`` is high. A write of a read-only register ends without error and has
+no effect. An access to an unmapped address ends without error, writes nothing and reads 0. ``pslverr`` is
+high in two cases only: a write to the shadow set while an update owns it, and a transfer that the core has
+not answered while the core is in reset. A write to the shadow window beyond the last tap pair is an
+unmapped access.
 
 Registers
 ---------
@@ -77,11 +78,12 @@ Offset   Name             Acc   Reset         Fields
 0x018    CAPTURE_DELAY    RW    0             [10:0] signed delay D, -1024 to 1023
 0x01C    LAMBDA           RW    256           [23:0] regularization lambda, unsigned
 0x020    TAP_CENTER       RW    TAP_PAIRS/2   [2:0] tap of the identity and of the main tap
-0x024    UPDATE_CYCLES    RO    0             [15:0] cycles of the last update, saturating
+0x024    UPDATE_CYCLES    RO    0             [15:0] cycles of the last completed update, saturating
 0x028    SINGULAR_BINS    RO    0             [8:0] singular bins of the last update, [16] target singular
 0x02C    SATURATION       RW    0             [15:0] saturated corrected samples, saturating; a write
                                               clears it
-0x030    CAPTURE_START    RO    0             [15:0] Rs, [31:16] Os of the last capture
+0x030    CAPTURE_START    RO    0             [15:0] Rs, [31:16] Os of the last capture, written when
+                                              the capture starts
 0x100    SHADOW           RW    see text      tap window, 8 bytes a tap pair
 0x200    ACTIVE           RO    see text      tap window, 8 bytes a tap pair
 =======  ===============  ====  ============  =============================================================
@@ -92,10 +94,10 @@ TAP_PAIRS - 1 is stored as TAP_PAIRS - 1.
 ``STATUS.phase`` is 0 idle, 1 capture, 2 forward, 3 accumulate, 4 solve, 5 inverse and 6 load.
 ``busy`` is set in every phase but idle. ``shadow_owner`` is set while an update owns the shadow set, in
 phases 2 to 6. ``shadow_ready`` is set when an update has loaded the shadow set and is cleared by a swap, by
-an APB write to the shadow set, by ``abort`` outside idle and by a core reset. It is not cleared when an
-update starts, so a flag left from an earlier update stays set until the load phase ends or an abort
-clears it. ``capture_valid`` is set when a capture
-completes and is cleared when a capture starts, by ``abort`` in the capture phase, and by a core reset.
+an APB write that the shadow set takes, by ``abort`` outside idle and by a core reset. It is not cleared when
+an update starts, so a flag left from an earlier update stays set until the load phase ends or an abort
+clears it. ``capture_valid`` is set when a capture completes and is cleared when a capture starts, by
+``abort`` in the capture phase, and by a core reset.
 ``error`` is ``IRQ_STATUS.error``. ``active_set`` toggles at each swap and is 0 after a core reset.
 
 ``IRQ_STATUS.saturation`` is set by every corrected sample that leaves at ``cor_i`` and ``cor_q`` with
@@ -135,10 +137,11 @@ stream to the reference level, so a gain step scales the corrected stream by the
 update. Start a capture and an update once the new gain reaches the ports (with ``CTRL.auto_update`` and
 ``CTRL.auto_swap`` set, a capture alone).
 
-``UPDATE_CYCLES`` counts the clk cycles of the last update, from the first cycle of its forward phase to
-the last cycle of its load phase, both included. ``SINGULAR_BINS`` counts the bins that took the singular
-fallback, and bit 16 is set if the target solve did. Both are updated when the solve phase ends, so an update
-aborted after its solve still leaves its count.
+``UPDATE_CYCLES`` counts the clk cycles of the last completed update, from the first cycle of its forward
+phase to the last cycle of its load phase, both included. It is written when the load phase ends, so an abort
+leaves it. ``SINGULAR_BINS`` counts the bins that took the singular fallback, and bit 16 is set if the target
+solve did. Both are updated when the solve phase ends, so an update aborted after its solve still leaves its
+count.
 
 Tap windows
 ~~~~~~~~~~~
@@ -162,7 +165,8 @@ Interrupt
 synchronized into pclk, so ``irq`` follows a change within three pclk cycles. A W1C write that clears the
 last enabled bit removes ``irq`` within three pclk cycles of the write's completion. A change of the level
 that lasts less than three pclk cycles may or may not reach ``irq``. This happens with bits 4 and 5 when a
-clearing write falls between two samples that set the bit.
+clearing write falls between two samples that set the bit. An APB reset does not change ``irq``, which keeps
+following the core level.
 
 Commands
 --------
@@ -191,8 +195,11 @@ set partly written, and ``shadow_ready`` is then clear. An abort in the capture 
 
 With ``CTRL.auto_update`` set the update starts when the capture completes, as a start_update would. With
 ``CTRL.auto_swap`` set the sequencer swaps two cycles after the last tap is written, once the FIR has formed
-g and q, and the swap is judged like a swap command of that cycle. A capture's completion sets ``IRQ_STATUS.capture_done`` and an update's
-completion sets ``IRQ_STATUS.update_done``.
+g and q. The automatic swap is judged like a swap command in the first cycle after the load phase ends, in
+which ``STATUS.phase`` already reads 0, so a command of that cycle is judged in idle with it.
+``CTRL.auto_update`` is read when the capture completes and ``CTRL.auto_swap`` when the load ends. A
+capture's completion sets ``IRQ_STATUS.capture_done`` and an update's completion sets
+``IRQ_STATUS.update_done``.
 
 Requests that meet
 ------------------
@@ -207,9 +214,19 @@ APB write to the shadow set in idle or capture      taken, g and q formed in the
 APB write of CAPTURE_DELAY during a capture         stored at once, read back as written, used at the next capture
 APB write of LAMBDA or TAP_CENTER during an update  stored at once, read back as written, used at the next update
 swap command during an update                       dropped, error; the shadow load is not disturbed
-a command in the cycle in which a unit completes    the command is judged first; an abort in the cycle in which a
-                                                    capture completes discards the capture
-auto swap and swap command in the same cycle        one swap
+a command in the cycle in which a unit completes    the command is judged first. An abort in the cycle in which a
+                                                    capture completes discards the capture, and neither
+                                                    ``capture_valid`` nor ``IRQ_STATUS.capture_done`` is set
+automatic swap and a command in the same cycle      the command is judged in idle with the swap (section
+                                                    Commands), and a swap command gives one swap
+APB shadow write when the automatic swap is judged  a write whose core access falls in that cycle is taken without
+                                                    ``pslverr``, and the swap copies the shadow set with the write,
+                                                    g and q included. Releases 1.0 to 1.6 copy g and q without it
+                                                    (*TEABERRY-ORX integration notes*, section Changes in release
+                                                    1.7)
+abort and swap in one CMD write in the load phase   the update stops, and the swap copies the shadow set as the
+                                                    load left it, a word written in that cycle and its g and q
+                                                    included. Releases 1.0 to 1.6 copy g and q without that word
 swap command and a shadow write in one cycle        they can't meet: APB accesses reach the core one at a time
 write to IRQ_STATUS and a new event in one cycle    the event's bit is set, the other written bits are cleared
 write to IRQ_STATUS clearing bit 4 and a saturated  bit 4 stays set, the other written bits are cleared
@@ -228,12 +245,12 @@ transfer waiting when a core reset starts           ends within five pclk cycles
 APB reset during a transfer                         the transfer is abandoned; a core access already taken
                                                     completes, with no other effect
 first transfer after a core reset ends              ends normally once the APB half sees the flag clear, which takes
-                                                    up to five pclk cycles; a transfer in those cycles ends with
-                                                    ``pslverr``
+                                                    up to five pclk cycles. A transfer in those cycles ends with
+                                                    ``pslverr`` and read data 0, and nothing is written
 first transfer after an APB reset ends              ends normally, the access is done
-first stream cycles after a core reset ends         samples at the ports in the first two cycles after ``rst_n``
-                                                    rises are dropped while the synchronizer releases the reset;
-                                                    the first sample taken is sample 0 of its stream
+first stream cycles after a core reset ends         the samples at the first two rising clk edges after ``rst_n``
+                                                    rises are dropped while the synchronizer releases the reset,
+                                                    and the sample at the third edge is sample 0 of its stream
 ==================================================  ================================================================
 
 Both resets may be asserted at any time, alone or together. After both have ended, no request from before
@@ -290,3 +307,8 @@ Release 1.6 is release 1.5 with eight SRAM instances instead of fifteen, built a
 1.4's outline and pin positions. Its ports, their timing, the registers and ``ID`` (0x03) are those of release
 1.5, and so is every output at the ports. Its scan chains are its own, on the same ports and clocks, with the
 lengths and order that its stitch gives, so release 1.5's scan patterns do not apply to it.
+
+Release 1.7 is release 1.6 with the swap mended where it falls in the cycle after a shadow write (section
+Requests that meet), built again from synthesis in release 1.4's outline and pin positions. Its ports, their
+timing, the registers and ``ID`` (0x03) are those of release 1.6. Its layout stitches its scan chains anew,
+on the same ports and clocks, so capture patterns must be generated again from release 1.7's netlist.

@@ -92,7 +92,9 @@ So a positive delay pairs each reference sample with an observation sample ``D``
 delay the reverse, and the capture begins with the first pair for which both samples are still to come. The
 alignment depends on ``D`` alone, not on the cycle in which the start falls or on the valid gaps of either
 stream. The two counters start together at the end of a core reset, so calibrate ``CAPTURE_DELAY`` again
-after every core reset. ``CAPTURE_START`` reports ``Rs`` and ``Os``.
+after every core reset. Both streams must deliver the same number of valid samples from the end of a core
+reset on, apart from an offset that ``CAPTURE_DELAY`` takes up. A stream that runs while the other stops
+moves the pairing until the next core reset. ``CAPTURE_START`` reports ``Rs`` and ``Os``.
 
 Each stream's 2,048 samples are stored two a word, the even sample in the low half. RAM j (``cap_ref`` j or
 ``cap_obs`` j) holds capture samples 512j to 512j + 511, at word address (s mod 512) / 2 for capture sample
@@ -187,6 +189,8 @@ saturated like any weight, is ``W1t`` and ``W2t``. Then it forms the regularizat
 
 * ``T1 = (LAMBDA W1t + 4096) >>> 13`` and ``T2 = (LAMBDA W2t + 4096) >>> 13``, for re and im separately.
 
+In the target solve, the singular branches take ``W1t = 8192`` and ``W2t = 0``, and ``T1 = LAMBDA`` is real.
+
 Bin solve
 ~~~~~~~~~
 
@@ -225,6 +229,9 @@ holds only the wanted signal keeps W2 at its target. A bin with no energy at all
 LAMBDA after the shift is small, and then takes the target pair, as the regular solve would. With LAMBDA 0
 the hold carries W1t rounded to a whole unit, so such a bin takes that rounded value as W1.
 
+A, D, S1, S2, a, d, det, n1 and n2 are exact integers, and a and d can reach 2^16 after the hold. Of the
+solver's values only the weights saturate, and the taps saturate again when they are extracted.
+
 Division
 ~~~~~~~~
 
@@ -246,8 +253,10 @@ Q13 on 17 bits. Tap m of each filter takes inverse output index ``(m - TAP_CENTE
 it then swaps them in.
 
 Each tap pair is held as written (h1 and h2, for read-back) and as ``g = h1 + h2`` and ``q = j (h1 - h2)``,
-that is ``qr = h2i - h1i`` and ``qi = h1r - h2r``. These are formed when the shadow set is written, so a
-swap copies finished values in one cycle.
+that is ``qr = h2i - h1i`` and ``qi = h1r - h2r``. The shadow set forms them in the cycle after a write, so a
+swap copies finished values in one cycle. In release 1.7 a swap in that cycle itself takes g and q formed from
+the h1 and h2 that the shadow set holds, so the active set always holds one set and the multipliers apply the
+taps that ``ACTIVE`` reads back (section Release 1.7).
 
 Widely linear FIR
 -----------------
@@ -363,7 +372,7 @@ other domain to see it where it must.
   guarantee.
 
 A core reset alone stops the stream (``cor_valid`` low, arriving samples dropped), aborts a capture or an
-update, restores the identity taps and clears the core registers. While the synchronized core-in-reset flag
+update, restores the identity taps and resets the register map. While the synchronized core-in-reset flag
 is set, the APB half ends every transfer, and one already waiting, with ``pslverr`` high and read data 0. An
 APB reset alone leaves the stream and the core registers as they are. The core half of the bridge then
 finishes a request that it has already taken, and its acknowledge is dropped when the request falls.
@@ -1187,6 +1196,30 @@ total                                             66.06        about 44
 ================================================  ===========  ===============
 
 The 24 mW and the total rest on the per-instance estimate; they are not a saving that a real memory would show.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the FIR's swap mended. Releases 1.0 to 1.6 copy g and q into the active set
+and the multiplier coefficients as the shadow set holds them, so a swap in the cycle after a shadow write
+takes h1 and h2 with the write but g and q without it. A swap can fall in that cycle in two ways
+(*TEABERRY-ORX interface*, section Requests that meet). With ``CTRL.auto_swap`` set, an APB write whose core access falls in
+the cycle in which the automatic swap is judged is taken. A ``CMD`` write of abort and swap together, judged
+in a load cycle in which the sequencer writes a tap word, stops the update, and its swap acts in the cycle
+after that write. In either case the FIR then applies taps other than those that ``ACTIVE`` reads back until
+the next swap. Release 1.7 forms g and q for such a swap as section Taps gives, which is its one RTL change,
+in ``orx_fir``. ``ID`` (0x03), the part number, ``TAP_PAIRS`` and every other register and port are those of
+release 1.6.
+
+The layout is built again from synthesis with release 1.6's floorplan, settings and constraints, in release
+1.4's outline and with release 1.4's pins (``make GRADE=swapfix``). Its scan chains are its own, as the
+chains of every new layout are.
+
+The bench adds to run ``swaps`` a shadow write swept clk edge by clk edge across the end of an update with
+``CTRL.auto_swap`` set (progress lines ``swaps: shadow write sweep``), which fails on release 1.6's RTL. A
+property on ``orx_fir`` (``make swapfix-fir-taps``) proves by induction from the core reset that the active
+set's g and q always equal those formed from its h1 and h2 and that the multiplier coefficients equal them
+outside bypass. It fails on release 1.6's FIR (``make swapfix-fir-taps-fails``).
 
 Formal properties
 -----------------
