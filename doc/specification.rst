@@ -1215,8 +1215,11 @@ The layout is built again from synthesis with release 1.6's floorplan, settings 
 1.4's outline and with release 1.4's pins (``make GRADE=swapfix``). Its scan chains are its own, as the
 chains of every new layout are.
 
-The bench adds to run ``swaps`` a shadow write swept clk edge by clk edge across the end of an update with
-``CTRL.auto_swap`` set (progress lines ``swaps: shadow write sweep``), which fails on release 1.6's RTL. A
+The bench adds to run ``swaps`` a shadow write moved a clk cycle at a time against the end of an update with
+``CTRL.auto_swap`` set (progress lines ``swaps: shadow write sweep``). It brackets and bisects the offset at
+which the write meets the automatic swap, since that offset depends on the pclk phase and on the simulator,
+and then writes at the three consecutive offsets around it: refused, swapped in, taken after the swap. It
+fails on release 1.6's RTL (``make swapfix-bench-fails``). A
 property on ``orx_fir`` (``make swapfix-fir-taps``) proves by induction from the core reset that the active
 set's g and q always equal those formed from its h1 and h2 and that the multiplier coefficients equal them
 outside bypass. It fails on release 1.6's FIR (``make swapfix-fir-taps-fails``).

@@ -97,3 +97,17 @@ swapfix-bench-fails: $(SWAPFIX_SOURCE)/design.json
 	grep -q '^BENCH FAIL' $(SWAPFIX_BENCH_FAILS_DIR)/sim.log || { echo "$@: the run stopped without the bench's verdict"; exit 1; }
 	grep ' swaps: shadow write sweep: .*taken and swapped in with the loaded taps, FAIL$$' $(SWAPFIX_BENCH_FAILS_DIR)/sim.log | sed 's/^ *[0-9]* */$@: /'
 	echo "$@: the sweep failed on release 1.6's RTL, as it must"
+
+# Release 1.7 replaces release 1.6 in its place, so its abstract must have release 1.6's size and pins
+.PHONY: swapfix-lef-pins swapfix-lef-pins-fails
+swapfix-lef-pins:
+	$(PYTHON) scripts/lef_pins.py $(BUILD)/handoff_wideram/$(TOP).lef $(BUILD)/handoff_swapfix/$(TOP).lef
+
+# The comparison must fail on a copy of release 1.7's abstract with one pin moved by one track
+swapfix-lef-pins-fails:
+	mkdir -p $(SWAPFIX_DIR)/lef_bad
+	awk '/^  PIN ref_i\[3\]$$/ { pin = 1 } pin && $$1 == "RECT" { printf "        RECT %.3f %s %.3f %s ;\n", $$2 + 0.054, $$3, $$4 + 0.054, $$5; pin = 0; moved = 1; next } \
+	  { print } END { exit !moved }' $(BUILD)/handoff_swapfix/$(TOP).lef > $(SWAPFIX_DIR)/lef_bad/$(TOP).lef
+	if $(PYTHON) scripts/lef_pins.py $(BUILD)/handoff_wideram/$(TOP).lef $(SWAPFIX_DIR)/lef_bad/$(TOP).lef; then \
+	  echo "swapfix-lef-pins-fails: a moved pin passed"; exit 1; fi
+	echo "swapfix-lef-pins-fails: the comparison failed on a moved pin, as it must"
