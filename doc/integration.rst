@@ -15,7 +15,9 @@ Changes in release 1.7
 Release 1.7 is release 1.6 with one change in the FIR, to the coefficients that a swap copies (*TEABERRY-ORX
 specification*, section Release 1.7). Its function is otherwise release 1.6's, with the same register map and
 ID (0x03) at 889 ps, and it is laid out again with release 1.6's settings in the same outline and with the same
-pins.
+pins. It is signed off. Its figures come from the clean-clone build of commit ``e42050b``, whose views ``make
+GRADE=swapfix handoff handoff-fails`` built and checked into the build folder's ``handoff_swapfix/`` (run
+record *Release 1.7*).
 
 What changes for you:
 
@@ -40,14 +42,20 @@ What changes for you:
   the shadow set, whose g and q are formed by then, and the FIR then applies the taps that ``ACTIVE`` reads
   back. ``ID`` reads the same revision (0x03) on releases 1.6 and 1.7, so firmware can't tell them apart by
   ``ID`` and should keep to these rules on both.
-* The scan chains. Release 1.7's layout stitches its chains anew, so release 1.6's patterns do not apply.
-  Generate capture patterns again from release 1.7's netlist.
-* The views, netlist, SPEF and GDS, which are new files. Balance your tree to the latency that release 1.7's
-  views give.
+* The scan chains. Release 1.7's layout stitches its chains anew, with release 1.6's lengths (1,237 or 1,238
+  flops on chains 0 to 6 and 84 on chain 7) and polarities, so release 1.6's patterns do not apply. Generate
+  capture patterns again from release 1.7's netlist.
+* The views, netlist, SPEF and GDS, which are new files. The mean clock arrival at the clk registers is
+  190.3 ps at SS and 119.9 ps at FF (release 1.6: 195.5 ps and 123.3 ps), and at the pclk registers 69.9 ps
+  and 44.8 ps (70.3 ps and 43.8 ps). Balance your tree to the latency that release 1.7's views give.
+* The drop. With release 1.4's bump plan the static drop is 4.38 mV (0.70%) on VDD and 3.24 mV (0.51%) on VSS,
+  against 3.32 mV and 3.46 mV, at the same 43.4 mW.
 
-Nothing else changes: the outline (139.32 by 206.82 um), every pin's position, layer and order, the eight SRAM
-instances, the power grid and bump plan, the ports and protocols, the register map and ``ID``, the port
-budgets, the reset lengths and the scan ports and modes.
+Nothing else changes: the outline (139.32 by 206.82 um), every pin's position, layer and order (release 1.7's
+abstract has release 1.6's size and pins, which ``make swapfix-lef-pins`` compares), the eight SRAM instances
+and their word layouts, the power grid and bump plan, the ports and protocols, the register map and ``ID``, the
+port budgets, the reset lengths and the scan ports and modes. The block's setup slack is +24.9 ps at SS and its
+hold slack +4.6 ps at FF. It carries release 1.6's 603 spare cells in 67 groups, all free.
 
 Changes in release 1.6
 ----------------------

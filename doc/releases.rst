@@ -1,42 +1,94 @@
 TEABERRY-ORX releases
 =====================
 
-TEABERRY-ORX is one design in seven releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
+TEABERRY-ORX is one design in eight releases. Release 1.0 is the block at 1.125 GHz (889 ps). Release 1.1,
 revision 0x02, is a functional ECO on release 1.0's routed database. Release 1.2 is the 1.2288 GHz speed grade
 of release 1.1, and release 1.3, revision 0x03, is a metal-only ECO on release 1.2. Release 1.4 is the compact
 derivative of revision 0x03 at 889 ps, release 1.5 its low-power build, and release 1.6 its wide-memory
-derivative with eight SRAMs. Releases 1.0, 1.1, 1.4, 1.5 and 1.6 are signed off, and releases 1.2 and 1.3 are
-not. The README sets the targets of releases 1.0, 1.1, 1.4, 1.5 and 1.6 side by side; the table below holds
-every release.
+derivative with eight SRAMs. Release 1.7 is release 1.6 with the FIR's swap mended. Releases 1.0, 1.1 and 1.4
+to 1.7 are signed off, and releases 1.2 and 1.3 are not. The README sets the targets of releases 1.0, 1.1 and
+1.5 to 1.7 side by side; the table below holds every release.
 
-======================================  =============  =============  =============  =============  =============  =============  =============
-Target                                  Release 1.0    Release 1.1    Release 1.2    Release 1.3    Release 1.4    Release 1.5    Release 1.6
-======================================  =============  =============  =============  =============  =============  =============  =============
-update cycles, at most 48,000           25,769         25,769         25,769         25,769         25,769         25,769         25,769
-stream latency, at most 10 cycles       8              8              8              8              8              8              8
-stream rate, valid every cycle, 100%    100%           100%           100%           100%           100%           100%           100%
-setup slack, SS and FF, 0 or more       +21.9 ps       +21.9 ps       +19.4 ps       +18.0 ps       +23.3 ps       +24.7 ps       +27.8 ps
-hold slack, SS and FF, 0 or more        +4.3 ps        +4.3 ps        +3.0 ps        +3.0 ps        +3.0 ps        +7.5 ps        +6.0 ps
-insertion delay at SS, at most 350 ps   226.0 ps       226.1 ps       232.3 ps       232.4 ps       236.6 ps       252.3 ps       221.0 ps
-clock skew at SS, at most 80 ps         18.8 ps        18.8 ps        21.4 ps        21.4 ps        25.7 ps        49.8 ps        24.9 ps
-hold buffers, under 10% of area         4.58%          4.57%          4.45%          4.45%          4.39%          5.69%          3.65%
-SLVT share of cells, at most 32%        9.77%          9.76%          6.85%          6.85%          3.54%          5.26%          6.41%
-static IR drop, at most 2%              1.46%, 1.40%   1.46%, 1.40%   1.54%          1.54%          1.10%, 0.82%   0.78%, 0.58%   0.53%, 0.55%
-power at the workload, at most 72 mW    104.9 mW       104.9 mW       110.3 mW       110.3 mW       104.8 mW       66.1 mW        43.4 mW (a)
-die area, at most 34,420 um2            34,419.9 um2   34,419.9 um2   34,419.9 um2   34,419.9 um2   28,814 um2     28,814 um2     28,814 um2
-utilization at start (final), 54%       54%            54% (58.4%)    54% (59.1%)    54%            64.7% (69.9%)  64.7% (70.4%)  64.8% (69.9%)
-logic cells, about 50,000               49,934         49,661         not recorded   not recorded   49,703         49,693         50,329
-synthesized cells, at most 100,000      50,167         49,867         52,051         51,822         49,847         49,860         50,535
-router violations, DRC markers, 0       0, 0           0, 0           0, 0           0, 0           0, 0           0, 0           0, 0
-sign-off, SIGNOFF PASS                  SIGNOFF PASS   SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
-ECO: start cells moved or resized, 0    n/a            0              n/a            0              n/a            n/a            n/a
-ECO: cells added, at most 142           n/a            129            n/a            0              n/a            n/a            n/a
-======================================  =============  =============  =============  =============  =============  =============  =============
+======================================  =============  =============  =============  =============  =============  =============  =============  =============
+Target                                  Release 1.0    Release 1.1    Release 1.2    Release 1.3    Release 1.4    Release 1.5    Release 1.6    Release 1.7
+======================================  =============  =============  =============  =============  =============  =============  =============  =============
+update cycles, at most 48,000           25,769         25,769         25,769         25,769         25,769         25,769         25,769         25,769
+stream latency, at most 10 cycles       8              8              8              8              8              8              8              8
+stream rate, valid every cycle, 100%    100%           100%           100%           100%           100%           100%           100%           100%
+setup slack, SS and FF, 0 or more       +21.9 ps       +21.9 ps       +19.4 ps       +18.0 ps       +23.3 ps       +24.7 ps       +27.8 ps       +24.9 ps
+hold slack, SS and FF, 0 or more        +4.3 ps        +4.3 ps        +3.0 ps        +3.0 ps        +3.0 ps        +7.5 ps        +6.0 ps        +4.6 ps
+insertion delay at SS, at most 350 ps   226.0 ps       226.1 ps       232.3 ps       232.4 ps       236.6 ps       252.3 ps       221.0 ps       212.6 ps
+clock skew at SS, at most 80 ps         18.8 ps        18.8 ps        21.4 ps        21.4 ps        25.7 ps        49.8 ps        24.9 ps        12.8 ps
+hold buffers, under 10% of area         4.58%          4.57%          4.45%          4.45%          4.39%          5.69%          3.65%          3.85%
+SLVT share of cells, at most 32%        9.77%          9.76%          6.85%          6.85%          3.54%          5.26%          6.41%          5.25%
+static IR drop, at most 2%              1.46%, 1.40%   1.46%, 1.40%   1.54%          1.54%          1.10%, 0.82%   0.78%, 0.58%   0.53%, 0.55%   0.70%, 0.51%
+power at the workload, at most 72 mW    104.9 mW       104.9 mW       110.3 mW       110.3 mW       104.8 mW       66.1 mW        43.4 mW (a)    43.4 mW (a)
+die area, at most 34,420 um2            34,419.9 um2   34,419.9 um2   34,419.9 um2   34,419.9 um2   28,814 um2     28,814 um2     28,814 um2     28,814 um2
+utilization at start (final), 54%       54%            54% (58.4%)    54% (59.1%)    54%            64.7% (69.9%)  64.7% (70.4%)  64.8% (69.9%)  64.9% (69.9%)
+logic cells, about 50,000               49,934         49,661         not recorded   not recorded   49,703         49,693         50,329         50,572
+synthesized cells, at most 100,000      50,167         49,867         52,051         51,822         49,847         49,860         50,535         50,737
+router violations, DRC markers, 0       0, 0           0, 0           0, 0           0, 0           0, 0           0, 0           0, 0           0, 0
+sign-off, SIGNOFF PASS                  SIGNOFF PASS   SIGNOFF PASS   SIGNOFF OPEN   SIGNOFF OPEN   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS   SIGNOFF PASS
+ECO: start cells moved or resized, 0    n/a            0              n/a            0              n/a            n/a            n/a            n/a
+ECO: cells added, at most 142           n/a            129            n/a            0              n/a            n/a            n/a            n/a
+======================================  =============  =============  =============  =============  =============  =============  =============  =============
 
-Releases 1.0, 1.1, 1.4 and 1.5 run at 889 ps, releases 1.2 and 1.3 at 813.8 ps, and release 1.6 at 889 ps. Each
-column names its source in the README and in the release's section below; (a) marks release 1.6's power, whose
-SRAM part is the specification's 3 mW for each of its eight instances. Release 1.3's frozen check allows no
+Releases 1.0, 1.1 and 1.4 to 1.7 run at 889 ps, and releases 1.2 and 1.3 at 813.8 ps. Each column names its
+source in the README and in the release's section below; (a) marks the power of releases 1.6 and 1.7, whose
+SRAM part is the specification's 3 mW for each of their eight instances. Release 1.3's frozen check allows no
 cell added, removed, moved or resized and at most 114 rerouted nets (61 were).
+
+Release 1.7, the mended swap
+----------------------------
+
+Release 1.7 replaces release 1.6 on the chip with the same function, register map, ``ID`` (0x03), outline, pin
+positions, power connections and targets, and mends a fault of the FIR that every earlier release carries. A
+swap in the cycle after a shadow write copied h1 and h2 with the write but g and q without it, so the FIR
+applied other taps than those that ``ACTIVE`` reads back until the next swap. Two requests reach that cycle:
+with ``CTRL.auto_swap`` set, an APB shadow write whose core access falls in the cycle in which the automatic
+swap is judged, and a ``CMD`` write of abort and swap judged in a load cycle in which the sequencer writes a
+tap word (design review case 50). In release 1.7 such a swap takes g and q formed from the shadow set's h1 and
+h2 (*TEABERRY-ORX specification*, sections Taps and Release 1.7). The RTL is release 1.6's with
+``swapfix/rtl.patch``, which changes ``orx_fir`` alone, and the bench takes ``swapfix/tb.patch``, written from
+the specification. Its run ``swaps`` moves a shadow write a clk cycle at a time against the end of an update,
+brackets and bisects the offset at which the write meets the automatic swap, writes at the three offsets
+around it and checks the corrected stream against the taps that ``ACTIVE`` reads back. It fails on release
+1.6's RTL (``make swapfix-bench-fails``). ``make swapfix-fir-taps`` proves on ``orx_fir`` that the active
+set's g and q always equal those formed from its h1 and h2 and that the multiplier coefficients equal them
+outside bypass, and fails on release 1.6's FIR. That proof covers the abort with a swap, which no bench run
+places.
+
+``make GRADE=swapfix eco`` builds it from synthesis in ``build/swapfix/`` with release 1.6's floorplan,
+placement and clock tree scripts, constraints and pins. Its cells, clock tree and chains are its own.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.6         Release 1.7
+=====================================  ==================  ==================
+power at the workload (SS)             43.4 mW             43.4 mW
+setup slack at SS                      +27.8 ps            +24.9 ps
+hold slack at FF                       +6.0 ps             +4.6 ps
+insertion delay, skew at SS            221.0, 24.9 ps      212.6, 12.8 ps
+hold buffers, SLVT share               3.65%, 6.41%        3.85%, 5.25%
+static IR drop, VDD and VSS            0.53%, 0.55%        0.70%, 0.51%
+standard-cell area (sign-off)          8,418.3 um2         8,415.7 um2
+utilization at start, final            64.8%, 69.9%        64.9%, 69.9%
+=====================================  ==================  ==================
+
+Its figures come from a clean clone of commit ``e42050b`` that ran ``make signoff RECORD=1`` with an empty
+build folder over all eight releases, then ``signoff run --release`` on release 1.7 and ``make GRADE=swapfix
+handoff handoff-fails`` on the same build (``runs/release_1_7.rst``). Release 1.7 is signed off: SIGNOFF PASS
+with nothing open, in functional and shift modes at SS, TT and FF, and its release run passes. Its chains have
+release 1.6's lengths (1,237 or 1,238 flops on chains 0 to 6 and 84 on chain 7) but are stitched anew, and the
+integration notes give what changes for the chip and the firmware rules that avoid the fault on releases 1.0
+to 1.6.
+
+Open in release 1.7, none of it in the sign-off: ``ID`` reads 0x03 as on release 1.6, so firmware can't tell
+the two apart. The sweep finds the offset of the swap within about 40 cycles of where it starts and within one
+run, since the offset moves with the pclk phase and with the simulator (the sign-off's simulator takes each APB
+setup phase one pclk edge later than the project's). The abort with a swap has the FIR property and no bench
+run. The bench's gap check, from release 1.4's locked patch, still requires ``cor_i`` and ``cor_q`` to hold in
+the valid gaps that it drives, which the interface no longer promises, and passes because no swap or bypass
+change falls in those gaps.
 
 Release 1.6, the wide-memory derivative
 ---------------------------------------

@@ -52,6 +52,9 @@ Record                        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Ove
 ``wideram.rst``               final layout    +27.8     0.0       +6.0       0         0      8,418
 ``wideram.rst``               sign-off        +27.8     0.0       +6.0       0         0      8,418
 ``release_1_6.rst``           clean clone     +27.8     0.0       +6.0       0         0      8,418
+``release_1_7.rst``           final layout    +23.1     0.0       +4.3       0         0      8,416
+``release_1_7.rst``           sign-off        +24.9     0.0       +4.6       0         0      8,416
+``release_1_7.rst``           clean clone     +24.9     0.0       +4.6       0         0      8,416
 ============================  ==============  ========  ========  =========  ========  =====  ==========
 
 For placed runs, overflow is the global placer's final density overflow; for routed runs it is the global
@@ -91,3 +94,8 @@ scripts from synthesis with the large macros' derate in the constraints. The fin
 post-route stage's timing with the mode constraints, and the sign-off row C1's sign-off in the working build of
 commit ``a5fa099``, which failed only its record check, the first run having no recorded row. The clean-clone
 row is the ``make signoff`` of commit ``e399423`` (``release_1_6.rst``).
+
+Release 1.7's rows are at 889 ps. The final layout's row is the post-route stage's timing of the working build
+of commit ``f20ded9`` with the mode constraints, and the sign-off row that build's sign-off, whose bench,
+coverage, mutant, gatesim and record checks failed on the first shadow write sweep and passed with the second
+(``release_1_7.rst``). The clean-clone row is the ``make signoff`` of commit ``e42050b``.

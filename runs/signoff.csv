@@ -118,3 +118,20 @@ teaberry_orx-wideram,setup_slack_ns,0.027781
 teaberry_orx-wideram,synth_cells,50535
 teaberry_orx-wideram,timed_endpoints,36058
 teaberry_orx-wideram,wire_length_um,308763
+teaberry_orx-wideram-swapfix,bench_stream_latency_cycles,8
+teaberry_orx-wideram-swapfix,bench_stream_rate_pct,100
+teaberry_orx-wideram-swapfix,bench_update_cycles,25769
+teaberry_orx-wideram-swapfix,bench_update_register_cycles,25755
+teaberry_orx-wideram-swapfix,cell_area_um2,8415.71
+teaberry_orx-wideram-swapfix,core_area_um2,27337.5
+teaberry_orx-wideram-swapfix,die_area_um2,28814.2
+teaberry_orx-wideram-swapfix,excepted_endpoints,3250
+teaberry_orx-wideram-swapfix,exceptions,17
+teaberry_orx-wideram-swapfix,hold_slack_ns,0.004586
+teaberry_orx-wideram-swapfix,max_delays_ns,4.889
+teaberry_orx-wideram-swapfix,period_ns,0.889
+teaberry_orx-wideram-swapfix,power_mw,43.402
+teaberry_orx-wideram-swapfix,setup_slack_ns,0.02493
+teaberry_orx-wideram-swapfix,synth_cells,50737
+teaberry_orx-wideram-swapfix,timed_endpoints,36058
+teaberry_orx-wideram-swapfix,wire_length_um,310734
