@@ -47,14 +47,14 @@ registers.
 APB transfers
 -------------
 
-The slave follows the AMBA APB protocol with wait states. Each access crosses into the core domain and back,
-so a transfer takes five or six pclk cycles from its setup cycle to the cycle in which ``pready`` is high,
-unless a core reset meets it. ``pready`` is low until the core has done the access. Read data and ``pslverr``
-are valid in the cycle in which ``pready`` is high. A write of a read-only register ends without error and has
-no effect. An access to an unmapped address ends without error, writes nothing and reads 0. ``pslverr`` is
-high in two cases only: a write to the shadow set while an update owns it, and a transfer that the core has
-not answered while the core is in reset. A write to the shadow window beyond the last tap pair is an
-unmapped access.
+The slave follows the AMBA APB protocol with wait states. Each access crosses into the core domain and back.
+A transfer takes five or six pclk cycles from its setup cycle to the cycle in which ``pready`` is high, and up
+to seven if its setup starts within two pclk cycles of ``presetn`` rising, unless a core reset meets it.
+``pready`` is low until the core has done the access. Read data and ``pslverr`` are valid in the cycle in
+which ``pready`` is high. A write of a read-only register ends without error and has no effect. An access to
+an unmapped address ends without error, writes nothing and reads 0. ``pslverr`` is high in two cases only: a
+write to the shadow set while an update owns it, and a transfer that the core has not answered while the core
+is in reset. A write to the shadow window beyond the last tap pair is an unmapped access.
 
 Registers
 ---------
